@@ -1,0 +1,284 @@
+Mitchella-PRX specification
+===========================
+
+Mitchella-PRX (``prx``) is the channelized POS/PPP receive engine of a 32-line OC-192 framer.
+It takes eight lane streams from the SONET demapper, finds the HDLC-like frames of every path, checks them, and hands compacted 32-bit words to the packet buffer.
+The block is one flat level on ASAP7, clocked at 1.4 GHz (``clk``, 0.714 ns), with an APB4 control port on its own 250 MHz clock (``apb_pclk``).
+Ports and registers are given in the interface notes (doc/interface.rst). This document is the behaviour, the pipeline, and the floorplan, clock and power plan.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - lanes (``LANES``)
+     - 8; accepted range 5 to 10
+   * - paths per lane
+     - 256 (four OC-192 lines, STS-1 to STS-48c)
+   * - input and output word
+     - 32 bits, at most one word per lane per cycle
+   * - context memories
+     - two ``fakeram_256x128`` per lane (banks A and B), 16 in all
+   * - latency, input word to output word
+     - at most 10 cycles for admitted traffic
+   * - throughput
+     - 32 bits per cycle a lane, 44.8 Gb/s at 0.714 ns, against 39.8 Gb/s of line
+
+Receive function of one path
+----------------------------
+
+We describe the receive of one path as a byte-serial process, as the reference receiver does it (HDLC controller, Rx FCS, the ``fsm_logic`` process).
+Every path's output must equal this process, however the paths of a lane interleave.
+The model in ``tb/prx_model.sv`` implements it and is the scoreboard of the testbench.
+
+Byte and bit order
+~~~~~~~~~~~~~~~~~~
+
+A lane word carries four line bytes. ``lane_data[31:24]`` is the first byte and ``lane_data[7:0]`` the last. Within a byte the most significant bit is first on the line.
+Output words use the same order: the first byte of the packet is in ``pkt_data[31:24]``, and a word with fewer than four bytes holds them from the top, with the unused low bytes at zero.
+
+Descrambler
+~~~~~~~~~~~
+
+The x^43 + 1 self-synchronous descrambler works on the line bits in their order: each output bit is the received bit XOR the received bit 43 positions earlier.
+The context keeps the last 43 received (scrambled) bits, ``history[0]`` being the most recent.
+The history is updated by every word of the path, whether the descrambler is on or not. With the descrambler off (configuration bit ``descramble`` at 0) the bytes pass unchanged.
+A configuration write clears the history to zero.
+
+Flags, escapes and aborts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After descrambling each byte is classified.
+
+- 0x7E is a flag. Every flag closes the frame in progress and opens a new, empty one. A frame with no bytes that is closed gives no output.
+- 0x7D is an escape. It is dropped, and the next byte is taken as data XOR 0x20. An escape may be the last byte of a word, and then applies to the first byte of the path's next word (the escape bit of the context).
+- An escape followed by a flag is an abort. The frame in progress ends with abort status, and the flag opens a new frame.
+- 0x7D 0x7D gives the data byte 0x5D.
+
+A path in hunt discards every byte, escapes included, up to the next flag. The flag opens a new frame and ends the hunt.
+A path enters hunt after a configuration write, after an over-length frame, and after a queue overflow.
+
+Frame check
+~~~~~~~~~~~
+
+The frame check sequence stays in the frame, and the packet buffer strips it. The CRC covers every data byte of the frame after destuffing, FCS included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - polynomial
+     - register start
+     - good-frame residue
+   * - ``crc32`` = 0
+     - x^16 + x^12 + x^5 + 1 (0x1021)
+     - 0xFFFF
+     - 0x1D0F
+   * - ``crc32`` = 1
+     - x^32 + x^26 + x^23 + x^22 + x^16 + x^12 + x^11 + x^10 + x^8 + x^7 + x^5 + x^4 + x^2 + x + 1 (0x04C11DB7)
+     - 0xFFFFFFFF
+     - 0xC704DD7B
+
+The register shifts left and takes each byte most significant bit first, as the reference receiver's ``nextCRC16_D8`` does, and a frame is good when the register holds the residue after its last byte.
+The transmitter sends the ones' complement of its register, most significant byte first. The CRC-16 residue is the one that the reference receiver tests in its EOF state.
+For CRC-16 the residue is held in the low 16 bits of the context's CRC field.
+
+Length
+~~~~~~
+
+The length of a frame is its count of data bytes after destuffing, FCS included, held in 14 bits and saturating at 16383.
+Each lane has a minimum length and four maximum lengths, and each path selects one maximum by its configuration (``max_select``).
+
+- A frame that closes with a length below the minimum is delivered as usual, with the length-violation status on its last word.
+- The maximum is checked at word granularity. When the bytes that an input word adds to a frame take its length above the maximum, the frame ends at that word: those bytes are discarded, the end word carries the bytes already held and the length-violation status, and the path hunts for the next flag. A flag later in the same word ends the hunt there.
+
+A maximum of 16383 never ends a frame, since the length saturates.
+
+Compaction
+~~~~~~~~~~
+
+Data bytes are packed into output words of four. The context holds a partial word of at most three bytes with its count.
+
+- A word is sent as soon as its fourth byte arrives. The first word sent for a frame carries ``pkt_sop``.
+- When a frame closes, its last word carries ``pkt_eop``, the byte count (``pkt_bytes``, 0 to 4) and the status. If the bytes held make a word, it is that word. If the frame's last byte completed a full word in the same input word as the closing flag, that full word carries the end. If the last full word was completed in an earlier input word, the end is a word with zero bytes.
+- A frame of L bytes is therefore ceil(L/4) words, or ceil(L/4) + 1 when L is a multiple of four and the closing flag comes in a later input word than the last byte.
+- A frame that closes before a word was sent for it carries ``pkt_sop`` and ``pkt_eop`` on one word.
+
+``pkt_status`` is valid on end words only, and zero elsewhere. Bit 0 is FCS error, bit 1 abort, bit 2 length violation.
+An aborted frame has status 0b010 alone. A frame ended for length above the maximum has status 0b100 alone.
+Otherwise bit 0 is set when the residue is wrong and bit 2 when the length is below the minimum.
+
+One input word can push at most two output words: the word that continues or ends the frame in progress, and one complete frame of at most two bytes between two flags of the same word (as in ``7E a b 7E``).
+
+Configuration commands
+~~~~~~~~~~~~~~~~~~~~~~
+
+A path is configured by an indirect command (see the interface notes). A configuration write sets the path's configuration and enable, clears the history, and puts the path in hunt with the CRC register at its start value and the length at zero.
+If the path was enabled and a word with ``pkt_sop`` has been sent for its frame in progress, the write first ends that frame with a zero-byte end word with abort status, so that the packet buffer never sees a frame without an end. That end word is counted as an abort.
+A context read returns the context without changing it.
+
+Lane pipeline
+-------------
+
+Each lane takes one word every cycle and never stalls. A word is processed in its path's context, which the lane keeps in its two SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1 IN
+     - register ``lane_valid``, ``lane_data`` and ``lane_path``
+   * - 2 TAG
+     - look up the path's live bank and enable; drop the word if the lane or path is disabled; drive the read of the live bank and the write-back of the word in WB into the other bank; take a waiting command into an idle slot
+   * - 3 RD
+     - SRAM read; read data registered beside the macros
+   * - 4 PRE
+     - merge the fields that do not pass through EX (history, configuration) from newer updates; descramble; classify bytes; destuff and compute segment CRCs for both values of the incoming escape
+   * - 5 EX
+     - the loop stage: take the loop state forwarded from the previous word of the same path, select the precomputed case, update CRC residue, partial word, length, escape, hunt and start pending; decide the output words and any overflow
+   * - 6 WB
+     - write the new context and flip the live bit; residue check; push up to two words into the output queue; count
+   * - 7 OUT
+     - output queue head to the ``pkt_`` registers
+
+Context
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 42:0
+     - descrambler history, bit 0 most recent
+   * - 74:43
+     - CRC register (CRC-16 in 58:43)
+   * - 98:75
+     - partial word, first byte in 98:91
+   * - 100:99
+     - partial count
+   * - 101
+     - escape
+   * - 102
+     - hunt
+   * - 103
+     - start pending (a frame is open and no word of it has been sent)
+   * - 117:104
+     - length
+   * - 118
+     - configuration ``crc32``
+   * - 119
+     - configuration ``descramble``
+   * - 121:120
+     - configuration ``max_select``
+   * - 122
+     - abort owed (see Output queue)
+   * - 127:123
+     - spare, written as zero
+
+The path enable is not in the context but in a 256-bit table of flip-flops.
+
+Live bank and enable tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 256-bit live table says which bank holds the newest copy of each path's context. In a cycle where TAG reads, it reads the arriving path's live bank, and the update of the word in WB is written into the other bank, so the two accesses never meet on one port. In a cycle without a read the update goes to bank A. Every write sets the path's live bit to the bank written.
+Both tables are cleared by the core reset and when BIST starts: every live bit points at bank A and every path is disabled. A word for a disabled path, or any word while the lane is disabled, is dropped at TAG and enables no SRAM.
+
+Forwarding
+~~~~~~~~~~
+
+The read at TAG misses the updates of the four older words that are still in RD, PRE, EX and WB at that time. The lane keeps these updates (path and context) and uses the newest one of the same path in place of the read data.
+Fields that do not pass through EX (history and configuration) are merged in PRE. For a word that follows its path's previous word on the next cycle, PRE takes the history from that word's raw bits and the configuration from that word, which is still in EX.
+Loop-carried fields (CRC register, partial word and count, escape, hunt, start pending, length, abort owed) are taken in PRE from the older updates, and at the start of EX from the update that EX made in the previous cycle when the path is the same.
+The forwarding depth is four. Moving the live-bank lookup one stage earlier would make it five, so the lookup stays in TAG.
+
+The EX loop
+~~~~~~~~~~~
+
+The clock is set by the loop from EX to EX for one path on consecutive cycles. Everything that depends on the word alone is computed in PRE for both incoming escape values and for hunt, so EX is a forwarding mux, a case select, the CRC update (the residue times the matrix of the segment's byte count, XOR the segment's own CRC), a five-way select by byte count, the partial-word merge and the length add and compare.
+The residue comparison at a closing flag is made in WB on the final register value, outside the loop.
+
+Output queue and admitted traffic
+---------------------------------
+
+WB pushes each lane's output words into a four-entry queue, and the queue head moves to the ``pkt_`` registers every cycle.
+A word that finds the queue empty reaches the ``pkt_`` ports seven cycles after its input word; each entry ahead of it adds one cycle.
+
+The output can need more words than the input gives, and no queue depth mends that. Frames of 1 or 2 bytes modulo 4 need more output words than input words, and eight paths at line rate whose frames end in the same round push up to 16 words in 9 cycles.
+Requirement 2 asks for correct output under every interleaving, so this is a conflict with the requirements, which we resolve by stating the admitted traffic at the lane level:
+
+    In every window of w consecutive cycles, the words of the lane push at most w + 3 output words.
+
+With four entries this admits every such stream with no loss and a latency of at most 7 + 3 = 10 cycles.
+The bound holds for one word every cycle when frames are a multiple of four bytes long, and at line rate (eight words in nine cycles) for frames of at least 14 bytes that do not end together on more than a few paths.
+
+Traffic beyond the bound overflows. EX compares the words that an input word or command would push with the room that the queue will have when it reaches WB. When they do not fit:
+
+- none of its words is pushed, and the lane's overflow counter counts one;
+- the path enters hunt, so the rest of the frame in progress is discarded;
+- if a word with ``pkt_sop`` had been sent for the frame in progress, the path's abort-owed bit is set. The path's next word or command pushes a zero-byte end word with abort status for it (counted as an abort) before anything else, or keeps the bit set if that push overflows too.
+
+A path with an abort owed that is disabled by a configuration write before its next word has its owed end word pushed by that write.
+
+Latency is counted from the input word that supplies a word's last byte, or its closing flag, to the cycle that word is on the ``pkt_`` ports.
+
+Shared logic and control
+------------------------
+
+The shared tile holds the APB register block, the command handshake into the core domain, the command unit on the core side, the reset synchronizers, and the BIST result.
+
+Commands
+~~~~~~~~
+
+Software writes the target (lane and path or index), the write data and then the operation register. The command crosses into the core by a toggle handshake with held data.
+Path commands (configuration write, context read) wait in their lane for an idle slot, a cycle with no input word at TAG, and then flow down the pipeline like a word, so forwarding orders them against the path's traffic. Lane commands (setting write and read, counter read) are carried out by the command unit directly.
+When the command is done the core returns its result by the acknowledge toggle, and the APB side copies it into the result registers and clears ``busy``.
+An operation written while ``busy`` is set, or while the core is in reset, ends with PSLVERR and has no effect. The APB transfer itself never waits for the lane.
+
+Resets
+~~~~~~
+
+``rst_n`` alone clears the core: the pipelines, the output queues, both tables (every path disabled, every live bit at bank A), the lane settings (to their reset values), the counters, the BIST result and the core side of the handshake. It writes no SRAM. The APB registers keep their values, ``busy`` is cleared, and a command in flight is abandoned with no result.
+``apb_presetn`` alone clears the APB registers and the APB side of the handshake. The core keeps running on its current settings. A path command already in its lane pipeline completes there, and its result is dropped.
+A reset of either side, however short, is latched and held on both sides of the handshake until each side has seen, through a synchronizer, that the other is cleared, so no command is invented or replayed.
+Both resets are synchronized into their own domain. ``test_mode`` bypasses the synchronizers.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each lane tile has a March C- engine that tests both banks at the core clock, all lanes at once, while ``test_bist_en`` is held high.
+The sequence on each bank is: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0. When it ends ``test_bist_done`` rises, and ``test_bist_fail`` is high if any read of any bank missed. Both stay until ``test_bist_en`` falls. The fail map (one bit per macro) is readable over APB.
+BIST clears both tables when it starts, so every path must be configured again after BIST. Words arriving while ``test_bist_en`` is high are dropped; path commands wait until it falls.
+
+Clocks, gating and test
+-----------------------
+
+The core clock enters at the southwest corner. Its root drives one integrated clock gate per lane, placed beside the root, and one for the shared logic.
+Each lane's gated clock runs on a trunk to its tile, with stage gates below it.
+
+A gate beside the root cannot learn of a word in the cycle that it arrives at the west pins, so each tile also has an ungated branch. On it are the lane's IN valid flop, a gate for the IN data registers enabled by ``lane_valid``, the TAG-to-RD valid and a gate for the TAG-to-RD data registers enabled by IN valid, the lane gate's enable register, and the two bank gates of the SRAMs, enabled by a read at TAG or a write from WB.
+The lane gate covers everything else. Its enable is registered beside the root from the lane's IN valid and the later stages' valids, the output queue, a waiting command, BIST and the synchronized reset. A word at the pins in cycle 0 is in IN at edge 1 and in the TAG-to-RD registers at edge 2, and the lane gate passes edge 3, which is the first edge that a gated stage needs.
+Valid bits are clocked whenever the lane clock runs, and stage gates gate only data registers, so a drained stage never repeats a word. The synchronized reset opens every gate, so an idle lane is reset too.
+A lane without words stops its clocks, and its SRAM enables are low. No SRAM is enabled in a cycle without a word or a command for it.
+
+Full scan uses the kit's scan flip-flops, which have no asynchronous reset, so every register has a synchronous reset behind the reset synchronizers. Chains stay within one clock domain: two a lane, one for the shared core logic and one for the APB logic. Clock gates take ``test_scan_en`` on their test enable.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - settings
+   * - ``func``
+     - ``clk`` 0.714 ns, ``apb_pclk`` 4.0 ns, asynchronous
+     - ``test_mode`` = 0, ``test_scan_en`` = 0, ``test_bist_en`` = 0
+   * - ``shift``
+     - both at 5.0 ns
+     - ``test_mode`` = 1, ``test_scan_en`` = 1
+   * - ``bist``
+     - ``clk`` 0.714 ns
+     - ``test_mode`` = 0, ``test_scan_en`` = 0, ``test_bist_en`` = 1
