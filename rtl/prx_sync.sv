@@ -1,0 +1,23 @@
+// Two-flop synchronizer for signals from another clock domain.
+module prx_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage <= '0;
+      q <= '0;
+    end else begin
+      stage <= d;
+      q <= stage;
+    end
+  end
+
+endmodule
