@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Usage: bash tools/equivalence.sh NETLIST [STAGES]
+# Proves a netlist of the flow equal to the RTL of design.json with eqcheck, scan held off.
+set -eu -o pipefail
+
+netlist=$(realpath "$1")
+stages=$(realpath "${2:-build/prx/synth/stages}")
+root=$(pwd)
+
+# eqcheck refuses paths through links, and build/ may be one.
+mkdir -p build/prx/equivalence
+work=$(realpath build/prx/equivalence)
+rm -rf "$work/design" "$work/lib"
+mkdir -p "$work/design" "$work/lib"
+
+# LIBRARIES
+liberty=$(tclsh <<TCL
+source flow/settings.tcl
+puts \$liberty_files
+TCL
+)
+libraries=()
+for file in $liberty; do
+    name=$(basename "$file" .gz)
+    case $file in
+        *.gz) zcat "$file" >"$work/lib/$name" ;;
+        *) cp "$file" "$work/lib/$name" ;;
+    esac
+    libraries+=("lib/$name")
+done
+
+# REFERENCE
+# The RTL ties the scan outputs low, and the stitched netlist drives them from its chains.
+sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+lib_flags=()
+for library in "${libraries[@]}"; do
+    lib_flags+=(--lib "$work/$library")
+done
+gatesyn ref --top prx "${lib_flags[@]}" --remove-port test_scan_out -o "$work/design/ref.v" $sources
+
+# CANDIDATE
+python3 - "$netlist" "$work/design/net.v" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+head_end = text.index(");")
+head = re.sub(r",\s*test_scan_out\b", "", text[:head_end])
+body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s*)?test_scan_out\s*;", r"wire \1test_scan_out;", text[head_end:])
+open(sys.argv[2], "w").write(head + body)
+PY
+cp -r "$stages" "$work/design/stages"
+
+# JOB
+cd "$work"
+{
+    echo "input_paths: [['design/ref.v', 'design/ref.v.boxes'], ['design/net.v', 'design/ref.v.boxes']]"
+    echo "verilog_design1_top: 'prx'"
+    echo "verilog_design2_top: 'prx'"
+    printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')"
+    cat "$root/tools/equivalence.yaml"
+} >job.yaml
+eqcheck --config job.yaml
