@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Run from the project root, as the ci target of the Makefile does.
+set -u -o pipefail
+
+export THREADS=${THREADS:-4}
+logs=build/ci
+mkdir -p "$logs"
+placed_def=build/prx/4_place.def
+placed_netlist=build/prx/4_place.v
+passed=0
+failed=0
+unlisted=0
+
+# A project row in signoff/pending is a key without a colon and its reason.
+pending() {
+    [ -f signoff/pending ] && grep -Eq "^$1([[:space:]]|$)" signoff/pending
+}
+
+step() {
+    local key=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"$logs/$key.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass $key ($((SECONDS - start)) s)"
+    elif pending "$key"; then
+        failed=$((failed + 1))
+        echo "FAIL $key ($((SECONDS - start)) s), pending: $(grep -E "^$key([[:space:]]|$)" signoff/pending | head -1)"
+    else
+        failed=$((failed + 1))
+        unlisted=$((unlisted + 1))
+        echo "FAIL $key ($((SECONDS - start)) s), see $logs/$key.log"
+        tail -n 15 "$logs/$key.log" | sed 's/^/    /'
+    fi
+}
+
+# SOURCES
+step signoff-sources signoff run signoff/prx.toml --only lock,design,bench
+
+# LAYOUT AT FULL SIZE
+step flow make place
+
+# CONSTRAINTS ON THE PLACED DESIGN
+step signoff-early signoff run signoff/prx.toml --early "$placed_def"
+
+# EQUIVALENCE OF THE PLACED NETLIST
+step equivalence bash tools/equivalence.sh "$placed_netlist"
+
+# FLOORPLAN AND SCAN
+floorplan_check="openroad -python -exit scripts/check_floorplan.py"
+step floorplan $floorplan_check "$placed_def"
+step floorplan-good-case $floorplan_check tests/cases/pins_good.def --only pins
+
+# The pin case with a lane input on the east edge must fail on exactly that pin.
+bad_case() {
+    $floorplan_check tests/cases/pins_lane_east.def --only pins >"$logs/bad_case.out" 2>&1
+    local status=$?
+    cat "$logs/bad_case.out"
+    [ "$status" -eq 1 ] && grep -q "FAIL pins: lane_valid\[0\] on \['east'\], not west" "$logs/bad_case.out"
+}
+step floorplan-bad-case bad_case
+
+echo "$passed passed, $failed failed"
+[ "$unlisted" -eq 0 ]
