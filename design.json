@@ -1,7 +1,12 @@
 {
   "top": "prx",
   "files": [
-    "rtl/prx_pkg.sv"
+    "rtl/prx_pkg.sv",
+    "rtl/prx_bist_march.sv",
+    "rtl/prx_clock_gate.sv",
+    "rtl/prx_lane_mem.sv",
+    "rtl/prx_reset_sync.sv",
+    "rtl/prx_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,7 +53,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/prx/synth.v"
+synth = "build/prx/synth/prx.v"
 def = "build/prx/final.def"
 gds = "build/prx/final.gds"
 
