@@ -1,0 +1,322 @@
+// EX stage: the per-path loop that advances CRC, partial word and length and decides the output words.
+module prx_lane_ex
+  import prx_pkg::*;
+  import prx_lane_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_scan_en,
+
+  input  logic        ex_valid,
+  input  pre_ex_t     ex_record,
+
+  input  logic [2:0]  queue_count,    // occupancy after the last edge
+
+  output logic        wb_valid,
+  output ex_wb_t      wb_record
+);
+
+  localparam logic [13:0] LENGTH_TOP = 14'h3FFF;
+
+  function automatic loop_t loop_of(input context_t context_in);
+    loop_t state;
+    state.abort_owed = context_in.abort_owed;
+    state.length = context_in.length;
+    state.start_pending = context_in.start_pending;
+    state.hunt = context_in.hunt;
+    state.escape = context_in.escape;
+    state.count = context_in.count;
+    state.partial = context_in.partial;
+    state.crc = context_in.crc;
+    return state;
+  endfunction
+
+  function automatic logic [13:0] saturate(input logic [14:0] sum);
+    return sum[14] ? LENGTH_TOP : sum[13:0];
+  endfunction
+
+  // FORWARD
+  loop_t state;
+  assign state = ex_record.forward ? loop_of(wb_record.update) : ex_record.state;
+
+  // QUEUE ROOM
+  // Entries at the edge before this word's push, counting the word now in WB and one pop per edge.
+  // Four entries leave room for one word at least, so only a pair of words can overflow.
+  logic [2:0] queue_next;
+  logic room_for_one;
+  always_comb begin
+    queue_next = queue_count;
+    if (queue_count != 0) begin
+      queue_next = queue_next - 3'd1;
+    end
+    if (wb_valid && wb_record.push_a) begin
+      queue_next = queue_next + 3'd1;
+    end
+    if (wb_valid && wb_record.push_b) begin
+      queue_next = queue_next + 3'd1;
+    end
+    room_for_one = queue_next >= 3'd4;
+  end
+
+  // CRC
+  logic wide;
+  assign wide = ex_record.settings.crc32;
+
+  logic [4:0][31:0] advanced;
+  always_comb begin
+    for (int bytes = 0; bytes < 5; bytes++) begin
+      advanced[bytes] = crc_advance(state.crc, bytes, wide);
+    end
+  end
+
+  logic [31:0] crc0;
+  logic [31:0] crc1;
+  assign crc0 = advanced[ex_record.head0.bytes] ^ ex_record.head0.crc;
+  assign crc1 = advanced[ex_record.head1.bytes] ^ ex_record.head1.crc;
+
+  // LENGTH
+  logic [13:0] length0;
+  logic [13:0] length1;
+  logic violate0;
+  logic violate1;
+  assign length0 = saturate({1'b0, state.length} + {12'h0, ex_record.head0.bytes});
+  assign length1 = saturate({1'b0, state.length} + {12'h0, ex_record.head1.bytes});
+  assign violate0 = $signed({1'b0, state.length}) > $signed(ex_record.head0.limit);
+  assign violate1 = $signed({1'b0, state.length}) > $signed(ex_record.head1.limit);
+
+  // CASE SELECT
+  head_t head;
+  logic [31:0] head_crc;
+  logic [13:0] head_length;
+  logic violation;
+  always_comb begin
+    if (state.escape) begin
+      head = ex_record.head1;
+      head_crc = crc1;
+      head_length = length1;
+      violation = violate1;
+    end else begin
+      head = ex_record.head0;
+      head_crc = crc0;
+      head_length = length0;
+      violation = violate0;
+    end
+  end
+
+  // PARTIAL WORD MERGE
+  logic [55:0] merged;
+  logic [23:0] held;
+  logic [3:0] total;
+  always_comb begin
+    case (state.count)
+      2'd0: held = '0;
+      2'd1: held = {state.partial[23:16], 16'h0};
+      2'd2: held = {state.partial[23:8], 8'h0};
+      default: held = state.partial;
+    endcase
+    case (state.count)
+      2'd0: merged = {head.data, 24'h0};
+      2'd1: merged = {held[23:16], head.data, 16'h0};
+      2'd2: merged = {held[23:8], head.data, 8'h0};
+      default: merged = {held, head.data};
+    endcase
+    total = {2'b0, state.count} + {1'b0, head.bytes};
+  end
+
+  // TAIL STATE
+  loop_t tail_state;
+  always_comb begin
+    tail_state.abort_owed = 1'b0;
+    tail_state.length = {12'h0, ex_record.tail.bytes};
+    tail_state.start_pending = 1'b1;
+    tail_state.hunt = ex_record.tail.violation;
+    tail_state.escape = ex_record.tail.escape & ~ex_record.tail.violation;
+    tail_state.count = ex_record.tail.bytes;
+    tail_state.partial = ex_record.tail.data;
+    tail_state.crc = ex_record.tail.crc;
+  end
+
+  // WORDS AND NEXT STATE
+  localparam out_word_t OWED_WORD = '{data: '0, bytes: 3'd0, sop: 1'b0, eop: 1'b1, status: 3'b010, check: 1'b0};
+
+  loop_t next;
+  out_word_t word_a;
+  out_word_t word_b;
+  logic want_a;
+  logic want_b;
+  always_comb begin
+    next = state;
+    word_a = OWED_WORD;
+    word_b = '0;
+    want_a = 1'b0;
+    want_b = 1'b0;
+
+    if (ex_record.command) begin
+      if (ex_record.command_write) begin
+        want_a = (ex_record.enabled & ~state.hunt & ~state.start_pending) | state.abort_owed;
+        next = '0;
+        next.hunt = 1'b1;
+        next.crc = crc_start(wide);
+      end else begin
+        want_a = state.abort_owed;
+        next.abort_owed = 1'b0;
+      end
+    end else begin
+      if (state.abort_owed) begin
+        want_a = 1'b1;
+        next.abort_owed = 1'b0;
+      end
+
+      if (state.hunt) begin
+        next.escape = 1'b0;
+      end else if (violation) begin
+        want_a = state.count != 0 || !state.start_pending;
+        word_a.data = {held, 8'h0};
+        word_a.bytes = {1'b0, state.count};
+        word_a.sop = state.start_pending;
+        word_a.eop = 1'b1;
+        word_a.status = 3'b100;
+        word_a.check = 1'b0;
+        next.hunt = 1'b1;
+        next.escape = 1'b0;
+      end else if (ex_record.flag) begin
+        word_a.data = merged[55:24];
+        word_a.sop = state.start_pending;
+        if (total >= 4'd5) begin
+          want_a = 1'b1;
+          word_a.bytes = 3'd4;
+          word_a.eop = 1'b0;
+          word_a.status = 3'b000;
+          word_a.check = 1'b0;
+          want_b = 1'b1;
+          word_b.data = {merged[23:0], 8'h0};
+          word_b.bytes = total[2:0] - 3'd4;
+          word_b.sop = 1'b0;
+          word_b.eop = 1'b1;
+          word_b.status = head.abort ? 3'b010 : 3'b000;
+          word_b.check = ~head.abort;
+        end else begin
+          want_a = total != 0 || !state.start_pending;
+          word_a.bytes = total[2:0];
+          word_a.eop = 1'b1;
+          word_a.status = head.abort ? 3'b010 : 3'b000;
+          word_a.check = ~head.abort;
+        end
+      end else begin
+        if (total >= 4'd4) begin
+          want_a = 1'b1;
+          word_a.data = merged[55:24];
+          word_a.bytes = 3'd4;
+          word_a.sop = state.start_pending;
+          word_a.eop = 1'b0;
+          word_a.status = 3'b000;
+          word_a.check = 1'b0;
+          next.start_pending = 1'b0;
+          next.partial = merged[23:0];
+        end else begin
+          next.partial = merged[55:32];
+        end
+        next.count = total[1:0];
+        next.crc = head_crc;
+        next.length = head_length;
+        next.escape = head.escape;
+      end
+
+      if (ex_record.flag) begin
+        next.length = tail_state.length;
+        next.start_pending = tail_state.start_pending;
+        next.hunt = tail_state.hunt;
+        next.escape = tail_state.escape;
+        next.count = tail_state.count;
+        next.partial = tail_state.partial;
+        next.crc = tail_state.crc;
+      end
+
+      if (ex_record.inner.push) begin
+        want_b = 1'b1;
+        word_b.data = {ex_record.inner.data, 16'h0};
+        word_b.bytes = {1'b0, ex_record.inner.bytes};
+        word_b.sop = 1'b1;
+        word_b.eop = 1'b1;
+        word_b.status = ex_record.inner.status;
+        word_b.check = 1'b0;
+      end
+    end
+  end
+
+  // OVERFLOW
+  logic overflow;
+  assign overflow = room_for_one & want_a & want_b;
+
+  ex_wb_t result;
+  always_comb begin
+    result.path = ex_record.path;
+    result.command = ex_record.command;
+    result.command_write = ex_record.command_write;
+    result.owed_before = state.abort_owed;
+    result.push_a = want_a & ~overflow;
+    result.push_b = want_b & ~overflow;
+    result.overflow = overflow;
+    result.word_a = word_a;
+    result.word_b = word_b;
+    result.close_crc = head_crc;
+    result.close_length = head_length;
+
+    result.update.spare = '0;
+    result.update.max_select = ex_record.settings.max_select;
+    result.update.descramble = ex_record.settings.descramble;
+    result.update.crc32 = ex_record.settings.crc32;
+    result.update.history = ex_record.history;
+    result.update.abort_owed = next.abort_owed;
+    result.update.length = next.length;
+    result.update.start_pending = next.start_pending;
+    result.update.hunt = next.hunt;
+    result.update.escape = next.escape;
+    result.update.count = next.count;
+    result.update.partial = next.partial;
+    result.update.crc = next.crc;
+    if (overflow) begin
+      result.update.hunt = 1'b1;
+      result.update.escape = 1'b0;
+      result.update.start_pending = 1'b0;
+      if (ex_record.command) begin
+        result.update.abort_owed = 1'b1;
+      end else begin
+        result.update.abort_owed = state.abort_owed | (~state.hunt & ~state.start_pending);
+      end
+    end
+  end
+
+  // EX TO WB
+  logic stage_clock;
+  prx_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(ex_valid | rst),
+    .test_enable(test_scan_en),
+    .gated_clk(stage_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_valid <= 1'b0;
+    end else begin
+      wb_valid <= ex_valid;
+    end
+  end
+
+  always_ff @(posedge stage_clock) begin
+    if (rst) begin
+      wb_record <= '0;
+    end else begin
+      wb_record <= result;
+    end
+  end
+
+  // An owed abort is only ever found in hunt, so it never competes with a head word.
+  always_comb begin
+    if (ex_valid && !ex_record.command) begin
+      assert (!state.abort_owed || state.hunt);
+    end
+  end
+
+endmodule
