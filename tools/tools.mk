@@ -1,0 +1,19 @@
+# COMMANDS
+SYNTH_TOOL = gatesyn
+LAYOUT_TOOL = laypnr
+PICTURE_TOOL = openroad
+
+SYNTH_EFFORT ?= medium
+
+# synthesis reads its settings from the environment
+SYNTH = SYNTH_TOP=prx SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) SYNTH_OUT=$(BUILD)/synth \
+        SYNTH_PARAMETERS="LANES $(LANES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+        $(SYNTH_TOOL) tools/synth.tcl
+
+# $(call LAYOUT,stage) runs flow/stage.tcl
+LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(1).log flow/$(1).tcl \
+         > /dev/null
+
+PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > /dev/null 2>&1
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(PICTURE_TOOL) -version
