@@ -55,7 +55,7 @@ def is_scan_flop(master):
 
 
 def is_repeater(master):
-    return re.match(r"(BUF|INV|HB\d)", master.getName()) is not None
+    return re.match(r"(BUF|INV|HB\d|CKINV|CKBUF)", master.getName()) is not None
 
 
 def is_clock_gate(master):
@@ -169,6 +169,14 @@ def check_aspect(block):
                f"{name} height over width {ratio:.3f} (target {ASPECT_TARGET}, long edges west and east)")
 
 
+def rect_of(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def overlap(first, second):
+    return first[2] > second[0] and first[0] < second[2] and first[3] > second[1] and first[1] < second[3]
+
+
 def macro_list(block):
     return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 
@@ -180,22 +188,22 @@ def check_macros(block, dbu, halo_um):
     faults = []
     if not macros:
         faults.append("no macro in the design")
-    boxes = [(inst.getName(), inst.getBBox().getBox()) for inst in macros]
+    boxes = [(inst.getName(), rect_of(inst.getBBox())) for inst in macros]
     for name, box in boxes:
-        if not (core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
+        if not (core.xMin() <= box[0] and box[2] <= core.xMax() and core.yMin() <= box[1] and box[3] <= core.yMax()):
             faults.append(f"{name} leaves the core")
     for index, (name, box) in enumerate(boxes):
         for other, other_box in boxes[index + 1:]:
-            if box.overlaps(other_box) and box.intersect(other_box).area() > 0:
+            if overlap(box, other_box):
                 faults.append(f"{name} overlaps {other}")
-    keepouts = [(name, odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)) for name, box in boxes]
+    keepouts = [(name, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)) for name, box in boxes]
     intruders = 0
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
-        box = inst.getBBox().getBox()
+        box = rect_of(inst.getBBox())
         for name, keepout in keepouts:
-            if box.xMax() > keepout.xMin() and box.xMin() < keepout.xMax() and box.yMax() > keepout.yMin() and box.yMin() < keepout.yMax():
+            if overlap(box, keepout):
                 intruders += 1
                 if intruders <= 5:
                     faults.append(f"{inst.getName()} inside the {halo_um} um keep-out of {name}")
@@ -367,8 +375,9 @@ def check_scan(block):
                 faults.append(f"chain ends on synchronizer first stage {inst.getName()}")
             elif load.getMTerm().getName() == "SI" and load.getInst().getName() not in followers:
                 faults.append(f"synchronizer first stage {inst.getName()} shifts into {load.getInst().getName()}, not its second stage")
-    report("scan", not faults, f"{len(flops)} scan flops in {len(outputs)} chains by domain, {stages} synchronizer first stages followed by their second"
-           if not faults else "; ".join(faults[:10]) + (f"; {len(faults) - 10} more" if len(faults) > 10 else ""))
+    summary = f"{len(flops)} scan flops in {len(outputs)} chains by domain, {stages} synchronizer first stages"
+    report("scan", not faults, summary + " followed by their second"
+           if not faults else summary + ": " + "; ".join(faults[:10]) + (f"; {len(faults) - 10} more" if len(faults) > 10 else ""))
 
 
 def source_of_port(bterm):
