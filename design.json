@@ -2,10 +2,25 @@
   "top": "prx",
   "files": [
     "rtl/prx_pkg.sv",
+    "rtl/prx_lane_pkg.sv",
+    "rtl/prx.sv",
+    "rtl/prx_apb_regs.sv",
     "rtl/prx_bist_march.sv",
     "rtl/prx_clock_gate.sv",
+    "rtl/prx_cmd_core.sv",
+    "rtl/prx_lane.sv",
+    "rtl/prx_lane_counters.sv",
+    "rtl/prx_lane_ex.sv",
+    "rtl/prx_lane_in.sv",
     "rtl/prx_lane_mem.sv",
+    "rtl/prx_lane_pre.sv",
+    "rtl/prx_lane_queue.sv",
+    "rtl/prx_lane_rd.sv",
+    "rtl/prx_lane_table.sv",
+    "rtl/prx_lane_tag.sv",
+    "rtl/prx_lane_wb.sv",
     "rtl/prx_reset_sync.sv",
+    "rtl/prx_shared.sv",
     "rtl/prx_sync.sv"
   ],
   "inc": [],
@@ -43,7 +58,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=full",
+      "+test=partial",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=commands",
+      "+test=resets",
+      "+test=bist",
+      "+test=overflow",
+      "+test=wake",
+      "+test=directed"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,27 +44,37 @@ reason = "outside reset pins, each taken by its own two-stage reset synchronizer
 [[crossing]]
 scheme = "synchroniser"
 from = ["*request_toggle*"]
-reason = "command request toggle from the APB side, synchronized into the core"
+reason = "command request toggle of the APB side, taken into the core by a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*acknowledge_toggle*"]
-reason = "command acknowledge toggle from the core, synchronized into the APB side"
+reason = "command acknowledge toggle of the core, taken into the APB side by a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*reset_held*"]
-reason = "each side's latched reset flag, held until the other side has seen it through its synchronizer"
+from = ["*apb_reset_held", "*core_reset_held", "*apb_reset_held_seen", "*core_reset_held_seen"]
+reason = "latched reset flags and their confirmations, each held until the other side has seen it through a synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_shared.test_bist_done*"]
+reason = "BIST done level of the core, synchronized into the APB status register"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*command_target*", "*command_wdata*", "*command_op*"]
+from = ["*command_op*", "*command_target*", "*command_wdata*"]
 reason = "command copy held on the APB side from the request toggle until the acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*result*"]
+from = ["*command_result*", "*command_error*"]
 reason = "command result held in the core from the acknowledge toggle until the next command"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*bist_map*"]
+reason = "BIST fail map, stable from BIST done until the next BIST or core reset, copied on the synchronized done"
 
 # SCAN
 
