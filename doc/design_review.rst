@@ -3,6 +3,7 @@ Mitchella-PRX design review
 
 The plan was reviewed against the requirements from three sides: normal operation, limits and mode changes, and budgets.
 Each row gives the failing case, the fix that the specification now carries, and the run that covers it.
+Bench runs are named as the sign-off bench check names them (``test=NAME``).
 R1 to R13 are the findings of the first round. R14 to R19 were found later, and R19 is our own.
 
 Serious findings break a requirement for admitted traffic or a sign-off bar. Minor ones cost margin or hold only in a rare case.
@@ -20,62 +21,62 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - An idle lane's gate beside the root is shut when a word arrives. ``lane_valid`` settles too late and too far away to open it in time, so the IN registers miss the word.
      - serious
      - Each tile has an ungated branch with the IN valid flop, the IN data gate enabled by ``lane_valid`` and the bank gates. The lane gate's enable is registered beside the root one cycle ahead.
-     - planned: bench run with a word after a long idle on every lane, and placed timing of every gate enable at SS
+     - bench run ``test=wake``; planned: routed timing of every gate enable at SS
    * - R2
      - With stage gates enabled by the previous valid, a drained stage keeps its valid high and is never clocked again, so the later stages repeat its word every cycle.
      - serious
      - Valid bits are clocked whenever the lane clock runs. Stage gates gate data registers only.
-     - planned: bench check that each output word appears once and that ``pkt_valid``, the SRAM enables and the gate enable fall after draining
+     - bench runs ``test=full`` and ``test=idle`` (each word once, SRAM enables counted against the ports)
    * - R3
      - A lane whose gate is closed gets no clock edge during ``rst_n``, so its live bits and settings survive the reset and old contexts are delivered afterwards.
      - serious
      - The synchronized reset is in every gate enable.
-     - planned: reset run with idle lanes, then words on paths configured before the reset, which must be dropped
+     - bench run ``test=resets`` (high lanes configured but idle during the core reset)
    * - R4
      - A context sweep after reset enabled each bank for 256 cycles with no word or access, dropped words meanwhile and met commands on the single port.
      - serious
      - No sweep. A per-path enable table in flops is cleared by reset, and a word for a disabled path enables no SRAM.
-     - planned: idle run after reset counting zero SRAM enables, and a word and a command in the first cycle after each reset
+     - bench runs ``test=idle`` and ``test=resets`` (a word on every lane and a command in the first cycle after reset)
    * - R5
      - After BIST the banks hold test patterns while the live table still points at them, so the first word reads a pattern as its context.
      - serious
      - BIST clears both flop tables when it starts. Every path is configured again afterwards.
-     - planned: bench run of BIST followed by traffic before and after configuration
+     - bench run ``test=bist``
    * - R6
      - A word on the cycle after its path's previous word meets PRE without that word's history, configuration or start pending, so it is descrambled wrongly or loses ``pkt_sop``.
      - serious
      - PRE builds the history from the previous word's raw bits and takes the configuration from EX. Start pending is part of the EX loop state.
-     - planned: directed cases for each, and the random run with one path on consecutive cycles
+     - bench runs ``test=directed`` and ``test=random``
    * - R7
      - Eight paths ending 14-byte frames in one round push 16 words in 9 cycles, and short frames need more output words than input words. No queue within the latency holds this.
      - serious
      - Traffic is admitted at the lane level (at most w + 3 pushes in any w cycles). Beyond that the frame ends with abort status and the lane counts an overflow.
-     - planned: streams just inside and just outside the bound, with aligned frame ends on many paths
+     - bench run ``test=overflow``
    * - R8
      - Holding a full word until the frame end is known needs 132 context bits, which do not fit.
      - serious
      - The partial word holds three bytes. A zero-byte end word carries the end when the last full word went out earlier.
-     - planned: frames whose last byte ends an input word, and 8-byte frames at one word every cycle
+     - bench run ``test=directed``
    * - R9
      - The tile grid did not fit every lane count at 63% and 3:2, and the SRAM area was taken smaller than the LEF outline.
      - serious
      - The outline comes from the LEF area and the grid is set for the lane count at the first synthesis, after halos.
-     - ``scripts/check_floorplan.py`` in CI on the placed design and the flow settings
+     - ``scripts/check_floorplan.py`` in CI, on the placed design and the flow settings
    * - R10
      - A short frame longer than four bytes sends its first word before the closing flag, so it cannot be one marked word.
      - minor
      - A short frame is delivered as usual with the length-violation status on its end word.
-     - planned: directed short frames of 1, 5 and 10 bytes
+     - the bench's model check of a three-byte frame below the minimum, in every run; planned: frames of 5 and 10 bytes under a minimum of 16
    * - R11
      - After a completed command both toggles are 1. A reset of one side clears its toggle, and the other side sees an edge and runs or replays a command.
      - minor
      - Either reset clears both sides of the handshake.
-     - planned: each reset alone with a command in flight, and an access in the first cycle after each reset
+     - bench run ``test=resets``
    * - R12
      - The insertion budget of 370 ps was nominal and became 388.5 ps with the 5% late derate, over the 380 ps allowed.
      - minor
      - 360 ps nominal with a 190 ps trunk.
-     - planned: insertion delay at SS with the derate, from sign-off's clock figures on the routed design
+     - planned: sign-off's clock latency figure at SS on the routed design
    * - R13
      - The live-bank lookup to the SRAM address takes about 620 ps of 714 at SS, and hold buffers for the SRAM's 55 ps derated hold would push it over.
      - minor
@@ -85,29 +86,29 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - The lane gate opened one cycle late for the first word after idle, so that word was lost in the TAG-to-RD registers.
      - serious
      - The TAG-to-RD valid and data registers are on the ungated branch, the data behind a gate enabled by IN valid, so the lane gate need only pass the third edge.
-     - planned: bench run with a word after a long idle on every lane, as for R1
+     - bench run ``test=wake``
    * - R15
      - A configuration write in mid-frame put the path in hunt and left the packet buffer with a frame that never ended.
      - serious
      - If a word with ``pkt_sop`` was sent for the frame, the write first pushes a zero-byte end word with abort status, counted as an abort.
-     - planned: configuration writes before, inside and after a frame, checking end words and the abort counter
+     - bench run ``test=commands`` (configuration write in mid-frame after the start word)
    * - R16
      - A three-entry output queue overflowed on traffic inside the admitted bound.
      - serious
      - The queue has four entries, which holds w + 3 pushes in any w cycles within 10 cycles of latency.
-     - planned: streams at the admitted bound, checking no loss and the latency figure
+     - bench runs ``test=overflow`` (w + 3 pushes exactly) and ``test=workload`` (latency figure)
    * - R17
      - A reset of one side shorter than a synchronizer's delay was missed by the other side, which then replayed the last command.
      - serious
      - Either reset is latched and held on both sides of the handshake until each side has confirmed, through a synchronizer, that the other is cleared.
-     - planned: one-cycle pulses of each reset with a command in flight
+     - bench run ``test=resets`` (one-cycle pulses of each reset after an odd number of commands)
    * - R18
      - Moving the live-bank lookup into IN to relieve R13 makes the forwarding depth five, so a word five cycles after its path's last word reads a stale context.
      - minor
      - The lookup stays in TAG and the forwarding depth stays four.
-     - planned: directed run with one path's words spaced one to six cycles apart
+     - bench run ``test=directed`` (every spacing from one to six cycles)
    * - R19
      - A word that completes a full word and then closes the frame with a flag, followed by a short frame between two flags, pushes three output words when the end is sent as a separate zero-byte word.
      - serious
      - A full word completed in the same input word as its closing flag carries the end itself, so one input word pushes at most two words.
-     - planned: directed words ``b 7E c 7E`` after three held bytes, checking two pushes
+     - the bench's model check of two pushes from one word, in every run, and bench run ``test=directed``
