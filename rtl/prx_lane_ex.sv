@@ -18,26 +18,15 @@ module prx_lane_ex
 
   localparam logic [13:0] LENGTH_TOP = 14'h3FFF;
 
-  function automatic loop_t loop_of(input context_t context_in);
-    loop_t state;
-    state.abort_owed = context_in.abort_owed;
-    state.length = context_in.length;
-    state.start_pending = context_in.start_pending;
-    state.hunt = context_in.hunt;
-    state.escape = context_in.escape;
-    state.count = context_in.count;
-    state.partial = context_in.partial;
-    state.crc = context_in.crc;
-    return state;
-  endfunction
-
   function automatic logic [13:0] saturate(input logic [14:0] sum);
     return sum[14] ? LENGTH_TOP : sum[13:0];
   endfunction
 
   // FORWARD
+  // The loop fields have a register copy of their own, which feeds the forward mux and nothing else.
+  loop_t carried;
   loop_t state;
-  assign state = ex_record.forward ? loop_of(wb_record.update) : ex_record.state;
+  assign state = ex_record.forward ? carried : ex_record.state;
 
   // QUEUE ROOM
   // Entries at the edge before this word's push, counting the word now in WB and one pop per edge.
@@ -59,20 +48,38 @@ module prx_lane_ex
   end
 
   // CRC
+  // Every advance of both widths is built flat. Byte counts and width select from registers, and the
+  // escape, which comes late through the forward mux, picks between the two results last.
   logic wide;
   assign wide = ex_record.settings.crc32;
 
-  logic [4:0][31:0] advanced;
+  logic [4:0][31:0] advanced16;
+  logic [4:0][31:0] advanced32;
   always_comb begin
     for (int bytes = 0; bytes < 5; bytes++) begin
-      advanced[bytes] = crc_advance(state.crc, bytes, wide);
+      advanced16[bytes] = apply(ADVANCE16[bytes], state.crc);
+      advanced32[bytes] = apply(ADVANCE32[bytes], state.crc);
     end
   end
 
+  function automatic logic [31:0] pick(input logic [4:0][31:0] narrow, input logic [4:0][31:0] broad,
+                                       input logic [2:0] bytes, input logic broad_select, input logic [31:0] part_in);
+    logic [31:0] result;
+    result = '0;
+    for (int count = 0; count < 5; count++) begin
+      if (bytes == 3'(count)) begin
+        result = result | (broad_select ? broad[count] : narrow[count]);
+      end
+    end
+    return result ^ part_in;
+  endfunction
+
   logic [31:0] crc0;
   logic [31:0] crc1;
-  assign crc0 = advanced[ex_record.head0.bytes] ^ ex_record.head0.crc;
-  assign crc1 = advanced[ex_record.head1.bytes] ^ ex_record.head1.crc;
+  logic [31:0] head_crc;
+  assign crc0 = pick(advanced16, advanced32, ex_record.head0.bytes, wide, ex_record.head0.crc);
+  assign crc1 = pick(advanced16, advanced32, ex_record.head1.bytes, wide, ex_record.head1.crc);
+  assign head_crc = state.escape ? crc1 : crc0;
 
   // LENGTH
   logic [13:0] length0;
@@ -86,18 +93,15 @@ module prx_lane_ex
 
   // CASE SELECT
   head_t head;
-  logic [31:0] head_crc;
   logic [13:0] head_length;
   logic violation;
   always_comb begin
     if (state.escape) begin
       head = ex_record.head1;
-      head_crc = crc1;
       head_length = length1;
       violation = violate1;
     end else begin
       head = ex_record.head0;
-      head_crc = crc0;
       head_length = length0;
       violation = violate0;
     end
@@ -136,111 +140,103 @@ module prx_lane_ex
     tail_state.crc = ex_record.tail.crc;
   end
 
-  // WORDS AND NEXT STATE
-  localparam out_word_t OWED_WORD = '{data: '0, bytes: 3'd0, sop: 1'b0, eop: 1'b1, status: 3'b010, check: 1'b0};
+  // NEXT STATE
+  // Hunt makes the data fields don't-care, so they take the continuing values and need no hold path.
+  logic stop;
+  logic full;
+  assign stop = state.hunt | violation;
+  assign full = total >= 4'd4;
 
   loop_t next;
+  always_comb begin
+    if (ex_record.command_write) begin
+      next = '0;
+      next.hunt = 1'b1;
+      next.crc = crc_start(wide);
+    end else if (ex_record.flag) begin
+      next = tail_state;
+    end else begin
+      next.abort_owed = 1'b0;
+      next.length = head_length;
+      next.start_pending = state.start_pending & ~full;
+      next.hunt = stop;
+      next.escape = head.escape & ~stop;
+      next.count = total[1:0];
+      next.partial = full ? merged[23:0] : merged[55:32];
+      next.crc = head_crc;
+    end
+  end
+
+  // OUTPUT WORDS
+  localparam out_word_t OWED_WORD = '{data: '0, bytes: 3'd0, sop: 1'b0, eop: 1'b1, status: 3'b010, check: 1'b0};
+
   out_word_t word_a;
   out_word_t word_b;
   logic want_a;
   logic want_b;
   always_comb begin
-    next = state;
     word_a = OWED_WORD;
     word_b = '0;
-    want_a = 1'b0;
+    want_a = state.abort_owed;
     want_b = 1'b0;
 
-    if (ex_record.command) begin
-      if (ex_record.command_write) begin
-        want_a = (ex_record.enabled & ~state.hunt & ~state.start_pending) | state.abort_owed;
-        next = '0;
-        next.hunt = 1'b1;
-        next.crc = crc_start(wide);
-      end else begin
-        want_a = state.abort_owed;
-        next.abort_owed = 1'b0;
-      end
-    end else begin
-      if (state.abort_owed) begin
+    if (ex_record.command_write) begin
+      want_a = (ex_record.enabled & ~state.hunt & ~state.start_pending) | state.abort_owed;
+    end else if (state.hunt) begin
+      want_a = state.abort_owed;
+    end else if (violation) begin
+      want_a = state.count != 0 || !state.start_pending;
+      word_a.data = {held, 8'h0};
+      word_a.bytes = {1'b0, state.count};
+      word_a.sop = state.start_pending;
+      word_a.eop = 1'b1;
+      word_a.status = 3'b100;
+      word_a.check = 1'b0;
+    end else if (ex_record.flag) begin
+      word_a.data = merged[55:24];
+      word_a.sop = state.start_pending;
+      if (total >= 4'd5) begin
         want_a = 1'b1;
-        next.abort_owed = 1'b0;
-      end
-
-      if (state.hunt) begin
-        next.escape = 1'b0;
-      end else if (violation) begin
-        want_a = state.count != 0 || !state.start_pending;
-        word_a.data = {held, 8'h0};
-        word_a.bytes = {1'b0, state.count};
-        word_a.sop = state.start_pending;
-        word_a.eop = 1'b1;
-        word_a.status = 3'b100;
+        word_a.bytes = 3'd4;
+        word_a.eop = 1'b0;
+        word_a.status = 3'b000;
         word_a.check = 1'b0;
-        next.hunt = 1'b1;
-        next.escape = 1'b0;
-      end else if (ex_record.flag) begin
-        word_a.data = merged[55:24];
-        word_a.sop = state.start_pending;
-        if (total >= 4'd5) begin
-          want_a = 1'b1;
-          word_a.bytes = 3'd4;
-          word_a.eop = 1'b0;
-          word_a.status = 3'b000;
-          word_a.check = 1'b0;
-          want_b = 1'b1;
-          word_b.data = {merged[23:0], 8'h0};
-          word_b.bytes = total[2:0] - 3'd4;
-          word_b.sop = 1'b0;
-          word_b.eop = 1'b1;
-          word_b.status = head.abort ? 3'b010 : 3'b000;
-          word_b.check = ~head.abort;
-        end else begin
-          want_a = total != 0 || !state.start_pending;
-          word_a.bytes = total[2:0];
-          word_a.eop = 1'b1;
-          word_a.status = head.abort ? 3'b010 : 3'b000;
-          word_a.check = ~head.abort;
-        end
-      end else begin
-        if (total >= 4'd4) begin
-          want_a = 1'b1;
-          word_a.data = merged[55:24];
-          word_a.bytes = 3'd4;
-          word_a.sop = state.start_pending;
-          word_a.eop = 1'b0;
-          word_a.status = 3'b000;
-          word_a.check = 1'b0;
-          next.start_pending = 1'b0;
-          next.partial = merged[23:0];
-        end else begin
-          next.partial = merged[55:32];
-        end
-        next.count = total[1:0];
-        next.crc = head_crc;
-        next.length = head_length;
-        next.escape = head.escape;
-      end
-
-      if (ex_record.flag) begin
-        next.length = tail_state.length;
-        next.start_pending = tail_state.start_pending;
-        next.hunt = tail_state.hunt;
-        next.escape = tail_state.escape;
-        next.count = tail_state.count;
-        next.partial = tail_state.partial;
-        next.crc = tail_state.crc;
-      end
-
-      if (ex_record.inner.push) begin
         want_b = 1'b1;
-        word_b.data = {ex_record.inner.data, 16'h0};
-        word_b.bytes = {1'b0, ex_record.inner.bytes};
-        word_b.sop = 1'b1;
+        word_b.data = {merged[23:0], 8'h0};
+        word_b.bytes = total[2:0] - 3'd4;
+        word_b.sop = 1'b0;
         word_b.eop = 1'b1;
-        word_b.status = ex_record.inner.status;
-        word_b.check = 1'b0;
+        word_b.status = head.aborted ? 3'b010 : 3'b000;
+        word_b.check = ~head.aborted;
+      end else begin
+        want_a = total != 0 || !state.start_pending;
+        word_a.bytes = total[2:0];
+        word_a.eop = 1'b1;
+        word_a.status = head.aborted ? 3'b010 : 3'b000;
+        word_a.check = ~head.aborted;
       end
+    end else if (full) begin
+      want_a = 1'b1;
+      word_a.data = merged[55:24];
+      word_a.bytes = 3'd4;
+      word_a.sop = state.start_pending;
+      word_a.eop = 1'b0;
+      word_a.status = 3'b000;
+      word_a.check = 1'b0;
+    end
+
+    if (ex_record.inner.push) begin
+      want_b = 1'b1;
+      word_b.data = {ex_record.inner.data, 16'h0};
+      word_b.bytes = {1'b0, ex_record.inner.bytes};
+      word_b.sop = 1'b1;
+      word_b.eop = 1'b1;
+      if (ex_record.inner.aborted) begin
+        word_b.status = 3'b010;
+      end else begin
+        word_b.status = {ex_record.inner.below_minimum, 1'b0, ex_record.inner.check != 32'h0};
+      end
+      word_b.check = 1'b0;
     end
   end
 
@@ -279,7 +275,7 @@ module prx_lane_ex
       result.update.hunt = 1'b1;
       result.update.escape = 1'b0;
       result.update.start_pending = 1'b0;
-      if (ex_record.command) begin
+      if (ex_record.command_write) begin
         result.update.abort_owed = 1'b1;
       end else begin
         result.update.abort_owed = state.abort_owed | (~state.hunt & ~state.start_pending);
@@ -307,14 +303,16 @@ module prx_lane_ex
   always_ff @(posedge stage_clock) begin
     if (rst) begin
       wb_record <= '0;
+      carried <= '0;
     end else begin
       wb_record <= result;
+      carried <= loop_of(result.update);
     end
   end
 
   // An owed abort is only ever found in hunt, so it never competes with a head word.
   always_comb begin
-    if (ex_valid && !ex_record.command) begin
+    if (ex_valid && !ex_record.command_write) begin
       assert (!state.abort_owed || state.hunt);
     end
   end

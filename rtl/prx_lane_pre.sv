@@ -10,22 +10,21 @@ module prx_lane_pre
   // word or command from RD
   input  logic                    word_valid,
   input  logic [7:0]              word_path,
-  input  logic [31:0]             word_data,
   input  logic                    word_command,
   input  logic                    word_command_write,
-  input  logic [4:0]              word_command_data,
   input  logic                    word_enabled,
-  input  context_t                read_context,
+  input  logic [31:0]             word_line,
+  input  logic [42:0]             word_history,
+  input  config_t                 word_settings,
+  input  logic                    word_forward,
+  input  logic                    word_from_wb,
+  input  logic                    word_from_recent,
+  input  logic                    word_from_older,
+  input  loop_t                   read_loop,
 
-  // newer updates, newest first
-  input  logic                    wb_valid,
-  input  logic [7:0]              wb_path,
+  // newer loop fields
   input  context_t                wb_context,
-  input  logic                    recent_valid,
-  input  logic [7:0]              recent_path,
   input  context_t                recent_context,
-  input  logic                    older_valid,
-  input  logic [7:0]              older_path,
   input  context_t                older_context,
 
   // lane settings
@@ -55,7 +54,7 @@ module prx_lane_pre
       if (!done) begin
         if (value == FLAG) begin
           done = 1'b1;
-          head.abort = escape;
+          head.aborted = escape;
           escape = 1'b0;
         end else if (escape) begin
           escape = 1'b0;
@@ -87,61 +86,23 @@ module prx_lane_pre
   endfunction
 
   // MERGE
-  context_t merged;
+  loop_t merged;
   always_comb begin
-    merged = read_context;
-    if (older_valid && older_path == word_path) begin
-      merged = older_context;
-    end
-    if (recent_valid && recent_path == word_path) begin
-      merged = recent_context;
-    end
-    if (wb_valid && wb_path == word_path) begin
-      merged = wb_context;
+    if (word_from_wb) begin
+      merged = loop_of(wb_context);
+    end else if (word_from_recent) begin
+      merged = loop_of(recent_context);
+    end else if (word_from_older) begin
+      merged = loop_of(older_context);
+    end else begin
+      merged = read_loop;
     end
   end
 
-  // History and configuration of the previous word of the path may still be in EX.
-  logic same_as_ex;
-  assign same_as_ex = ex_valid && ex_record.path == word_path;
-
-  logic [42:0] history_in;
-  config_t settings_in;
   config_t settings;
-  always_comb begin
-    if (same_as_ex) begin
-      history_in = ex_record.history;
-      settings_in = ex_record.settings;
-    end else begin
-      history_in = merged.history;
-      settings_in.crc32 = merged.crc32;
-      settings_in.descramble = merged.descramble;
-      settings_in.max_select = merged.max_select;
-    end
-    if (word_command && word_command_write) begin
-      settings.crc32 = word_command_data[0];
-      settings.descramble = word_command_data[1];
-      settings.max_select = word_command_data[3:2];
-    end else begin
-      settings = settings_in;
-    end
-  end
-
-  // DESCRAMBLE
   logic [31:0] line;
-  logic [42:0] history_out;
-  always_comb begin
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      line[bit_index] = word_data[bit_index] ^ (settings_in.descramble & history_in[bit_index + 11]);
-    end
-    if (!word_command) begin
-      history_out = {history_in[10:0], word_data};
-    end else if (word_command_write) begin
-      history_out = '0;
-    end else begin
-      history_out = history_in;
-    end
-  end
+  assign settings = word_settings;
+  assign line = word_line;
 
   // HEADS FOR BOTH INCOMING ESCAPES
   logic [13:0] max_length;
@@ -221,16 +182,13 @@ module prx_lane_pre
   // INNER FRAME
   inner_t inner;
   always_comb begin
-    logic [31:0] check;
     logic [31:0] expected;
-    logic fcs_bad;
-    check = crc_of_bytes({16'h0, inner_right}, settings.crc32);
     if (inner_bytes == 2'd1) begin
       expected = crc_residue(settings.crc32) ^ crc_advance(crc_start(settings.crc32), 1, settings.crc32);
     end else begin
       expected = crc_residue(settings.crc32) ^ crc_advance(crc_start(settings.crc32), 2, settings.crc32);
     end
-    fcs_bad = check != expected;
+    inner.check = crc_of_bytes({16'h0, inner_right}, settings.crc32) ^ expected;
     inner.push = inner_found && {12'h0, inner_bytes} <= max_length;
     if (inner_bytes == 2'd1) begin
       inner.data = {inner_right[7:0], 8'h0};
@@ -238,11 +196,8 @@ module prx_lane_pre
       inner.data = inner_right;
     end
     inner.bytes = inner_bytes;
-    if (inner_abort) begin
-      inner.status = 3'b010;
-    end else begin
-      inner.status = {{12'h0, inner_bytes} < min_length, 1'b0, fcs_bad};
-    end
+    inner.aborted = inner_abort;
+    inner.below_minimum = {12'h0, inner_bytes} < min_length;
   end
 
   // TAIL FRAME
@@ -272,24 +227,26 @@ module prx_lane_pre
   always_comb begin
     next.path = word_path;
     next.command = word_command;
-    next.command_write = word_command_write;
+    next.command_write = word_command & word_command_write;
     next.enabled = word_enabled;
-    next.forward = same_as_ex;
-    next.state.abort_owed = merged.abort_owed;
-    next.state.length = merged.length;
-    next.state.start_pending = merged.start_pending;
-    next.state.hunt = merged.hunt;
-    next.state.escape = merged.escape;
-    next.state.count = merged.count;
-    next.state.partial = merged.partial;
-    next.state.crc = merged.crc;
-    next.history = history_out;
+    next.forward = word_forward;
+    next.state = merged;
+    next.history = word_history;
     next.settings = settings;
     next.flag = flag;
     next.head0 = head0;
     next.head1 = head1;
     next.tail = tail;
     next.inner = inner;
+    // A context read passes EX as a word without bytes, which keeps the context and pushes an owed abort.
+    if (word_command) begin
+      next.flag = 1'b0;
+      next.head0 = '0;
+      next.head0.limit = {1'b0, LENGTH_TOP};
+      next.head1 = next.head0;
+      next.head1.escape = 1'b1;
+      next.inner.push = 1'b0;
+    end
   end
 
   logic stage_clock;
