@@ -1,0 +1,135 @@
+// Lane settings, frame counters and their read-back registers.
+module prx_lane_counters
+  import prx_pkg::*;
+(
+  input  logic               clk_free,
+  input  logic               clk_lane,
+  input  logic               rst,
+  input  logic               test_scan_en,
+
+  // settings
+  input  logic               setting_write,
+  input  logic [2:0]         setting_index,
+  input  logic [13:0]        setting_value,
+  output logic [13:0]        setting_readback,
+  output logic               lane_enable,
+  output logic [13:0]        min_length,
+  output logic [3:0][13:0]   max_lengths,
+
+  // counters
+  input  logic [1:0]         good_count,
+  input  logic [1:0]         fcs_count,
+  input  logic [1:0]         abort_count,
+  input  logic [1:0]         length_count,
+  input  logic               overflow_count,
+  input  logic [2:0]         counter_index,
+  output logic [31:0]        counter_value,
+  output logic               pending
+);
+
+  localparam int SETTINGS = 6;
+  localparam int COUNTERS = 5;
+  localparam logic [SETTINGS-1:0][13:0] SETTING_RESET = {
+    MAX_LENGTH3_RESET, MAX_LENGTH2_RESET, MAX_LENGTH1_RESET, MAX_LENGTH0_RESET, MIN_LENGTH_RESET, 14'd1
+  };
+
+  // SETTINGS
+  // Settings sit on the free clock because a write can come while the lane clock is stopped.
+  logic [SETTINGS-1:0][13:0] settings;
+
+  for (genvar index = 0; index < SETTINGS; index++) begin : gen_setting
+    localparam int WIDTH = index == 0 ? 1 : 14;
+    logic selected;
+    logic setting_clock;
+    logic [WIDTH-1:0] value;
+    assign selected = setting_write && setting_index == 3'(index);
+
+    prx_clock_gate u_setting_gate (
+      .clk(clk_free),
+      .enable(selected | rst),
+      .test_enable(test_scan_en),
+      .gated_clk(setting_clock)
+    );
+
+    always_ff @(posedge setting_clock) begin
+      if (rst) begin
+        value <= SETTING_RESET[index][WIDTH-1:0];
+      end else begin
+        value <= setting_value[WIDTH-1:0];
+      end
+    end
+
+    assign settings[index] = 14'(value);
+  end
+
+  assign lane_enable = settings[0][0];
+  assign min_length = settings[1];
+  assign max_lengths = settings[5:2];
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      setting_readback <= '0;
+    end else if (int'(setting_index) < SETTINGS) begin
+      setting_readback <= settings[setting_index];
+    end else begin
+      setting_readback <= '0;
+    end
+  end
+
+  // INCREMENTS
+  logic [COUNTERS-1:0][1:0] increments;
+  always_ff @(posedge clk_lane) begin
+    if (rst) begin
+      increments <= '0;
+    end else begin
+      increments <= {{1'b0, overflow_count}, length_count, abort_count, fcs_count, good_count};
+    end
+  end
+
+  assign pending = |increments;
+
+  // COUNTERS
+  logic [COUNTERS-1:0][31:0] counters;
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
+    logic counter_clock;
+    logic [31:0] value;
+    logic [31:0] incremented;
+    logic carry;
+
+    // An increment of one or two is bit 0 and a carry into an incrementer.
+    always_comb begin
+      carry = increments[index][1] | (increments[index][0] & value[0]);
+      incremented[0] = value[0] ^ increments[index][0];
+      incremented[31:1] = value[31:1] + {30'h0, carry};
+    end
+
+    prx_clock_gate u_counter_gate (
+      .clk(clk_lane),
+      .enable((increments[index] != 2'd0) | rst),
+      .test_enable(test_scan_en),
+      .gated_clk(counter_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
+      if (rst) begin
+        value <= '0;
+      end else begin
+        value <= incremented;
+      end
+    end
+
+    assign counters[index] = value;
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      counter_value <= '0;
+    end else if (int'(counter_index) < COUNTERS) begin
+      counter_value <= counters[counter_index];
+    end else begin
+      counter_value <= '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,175 @@
+// TAG stage: live bank and enable lookups, command slots and the SRAM accesses.
+module prx_lane_tag (
+  input  logic          clk_free,
+  input  logic          clk_lane,
+  input  logic          lane_clock_on,
+  input  logic          rst,
+  input  logic          test_scan_en,
+
+  // word from IN
+  input  logic          in_valid,
+  input  logic [31:0]   in_data,
+  input  logic [7:0]    in_path,
+
+  // path command
+  input  logic          cmd_valid,
+  input  logic          cmd_write,
+  input  logic [7:0]    cmd_path,
+  input  logic [4:0]    cmd_wdata,
+  output logic          cmd_taken,
+
+  input  logic          lane_enable,
+  input  logic          bist_active,
+  input  logic          bist_clear,
+
+  // write-back from WB
+  input  logic          write_valid,
+  input  logic [7:0]    write_path,
+
+  // SRAM requests
+  output logic          a_access,
+  output logic          a_write,
+  output logic [7:0]    a_addr,
+  output logic          b_access,
+  output logic          b_write,
+  output logic [7:0]    b_addr,
+
+  // TAG to RD
+  output logic          rd_valid,
+  output logic [7:0]    rd_path,
+  output logic [31:0]   rd_data,
+  output logic          rd_bank,
+  output logic          rd_command,
+  output logic          rd_command_write,
+  output logic [3:0]    rd_command_data,
+  output logic          rd_enabled
+);
+
+  // LOOKUP
+  logic [7:0] path;
+  logic table_bank;
+  logic live_bank;
+  logic path_enabled;
+  logic flip_valid;
+  logic [7:0] flip_path;
+  logic flip_bank;
+  assign path = in_valid ? in_path : cmd_path;
+
+  // The live bit of the last write reaches the table one edge late, so it is compared here.
+  assign live_bank = (flip_valid && flip_path == path) ? flip_bank : table_bank;
+
+  // SLOT
+  logic word_go;
+  logic command_go;
+  logic read;
+  assign word_go = in_valid & path_enabled & lane_enable & ~bist_active & ~rst;
+  assign command_go = ~in_valid & cmd_valid & lane_clock_on & ~bist_active & ~rst;
+  assign read = word_go | command_go;
+  assign cmd_taken = command_go;
+
+  // SRAM ACCESSES
+  // The update goes to the bank that is not read, and to bank A when nothing is read.
+  logic write;
+  logic write_bank;
+  assign write = write_valid & ~bist_active & ~rst;
+  assign write_bank = read & ~live_bank;
+
+  always_comb begin
+    a_access = (read & ~live_bank) | (write & ~write_bank);
+    a_write = write & ~write_bank;
+    a_addr = (read & ~live_bank) ? path : write_path;
+    b_access = (read & live_bank) | (write & write_bank);
+    b_write = write & write_bank;
+    b_addr = (read & live_bank) ? path : write_path;
+  end
+
+  // TABLES
+  // The write into the live table waits a cycle to keep the lookup off the table's inputs.
+  logic flip_clock;
+  prx_clock_gate u_flip_gate (
+    .clk(clk_lane),
+    .enable(write | rst),
+    .test_enable(test_scan_en),
+    .gated_clk(flip_clock)
+  );
+
+  always_ff @(posedge clk_lane) begin
+    if (rst || bist_clear) begin
+      flip_valid <= 1'b0;
+    end else begin
+      flip_valid <= write;
+    end
+  end
+
+  always_ff @(posedge flip_clock) begin
+    if (rst) begin
+      flip_path <= '0;
+      flip_bank <= 1'b0;
+    end else begin
+      flip_path <= write_path;
+      flip_bank <= write_bank;
+    end
+  end
+
+  prx_lane_table u_live (
+    .clk(clk_lane),
+    .rst(rst),
+    .test_scan_en(test_scan_en),
+    .clear(bist_clear),
+    .write(flip_valid),
+    .write_index(flip_path),
+    .write_value(flip_bank),
+    .read_index(path),
+    .read_value(table_bank)
+  );
+
+  prx_lane_table u_enable (
+    .clk(clk_lane),
+    .rst(rst),
+    .test_scan_en(test_scan_en),
+    .clear(bist_clear),
+    .write(command_go & cmd_write),
+    .write_index(cmd_path),
+    .write_value(cmd_wdata[4]),
+    .read_index(path),
+    .read_value(path_enabled)
+  );
+
+  // TAG TO RD
+  logic data_clock;
+  prx_clock_gate u_data_gate (
+    .clk(clk_free),
+    .enable(in_valid | command_go | rst),
+    .test_enable(test_scan_en),
+    .gated_clk(data_clock)
+  );
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= read;
+    end
+  end
+
+  always_ff @(posedge data_clock) begin
+    if (rst) begin
+      rd_path <= '0;
+      rd_data <= '0;
+      rd_bank <= 1'b0;
+      rd_command <= 1'b0;
+      rd_command_write <= 1'b0;
+      rd_command_data <= '0;
+      rd_enabled <= 1'b0;
+    end else begin
+      rd_path <= path;
+      rd_data <= in_data;
+      rd_bank <= live_bank;
+      rd_command <= ~in_valid;
+      rd_command_write <= cmd_write;
+      rd_command_data <= cmd_wdata[3:0];
+      rd_enabled <= path_enabled;
+    end
+  end
+
+endmodule
