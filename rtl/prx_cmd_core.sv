@@ -196,8 +196,9 @@ module prx_cmd_core #(
   end
 
   // SEQUENCE
-  // The lane's clock is requested first, and three cycles later every edge of
-  // it passes, so settings and readbacks need no wake term in the lane.
+  // The lane's clock is requested first and the lane is touched only from the
+  // fourth cycle on, when every lane edge passes, so setting pulses and
+  // readbacks need no wake term inside the lane.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
