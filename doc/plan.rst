@@ -93,7 +93,7 @@ The length of a frame is its count of data bytes after destuffing, FCS included,
 Each lane has a minimum length and four maximum lengths, and each path selects one maximum by its configuration (``max_select``).
 
 - A frame that closes with a length below the minimum is delivered as usual, with the length-violation status on its last word.
-- The maximum is checked at word granularity. When the bytes that an input word adds to a frame take its length above the maximum, the frame ends at that word: those bytes are discarded, the end word carries the bytes already held and the length-violation status, and the path hunts for the next flag. A flag later in the same word ends the hunt there.
+- The maximum is checked at word granularity. When the bytes that an input word adds to a frame take its length above the maximum, the frame ends at that word: those bytes are discarded, the end word carries the bytes already held and the length-violation status, and the path hunts for the next flag. When no byte is held and no word of the frame has been sent, no word is sent at all, since the packet buffer has seen nothing of that frame. A flag later in the same word ends the hunt there.
 
 A maximum of 16383 never ends a frame, since the length saturates.
 
