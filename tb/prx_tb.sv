@@ -1,0 +1,2038 @@
+`timescale 1ns / 1ps
+
+package prx_tb_pkg;
+  import prx_pkg::*;
+  import prx_model_pkg::*;
+
+  localparam int LANES = 8;
+
+
+  typedef struct packed {
+    out_word_t word;
+    longint in_cycle;
+    longint out_cycle;
+    logic timed;
+  } expect_t;
+
+  // TRAFFIC
+  typedef enum int {
+    TRAFFIC_NONE,
+    TRAFFIC_WORKLOAD,
+    TRAFFIC_LINE,
+    TRAFFIC_RANDOM,
+    TRAFFIC_SPARSE
+  } traffic_t;
+
+  typedef enum int {
+    FRAMES_WORKLOAD,
+    FRAMES_LONG,
+    FRAMES_RANDOM,
+    FRAMES_SHORT
+  } frames_t;
+
+  // directed slots go ahead of traffic
+  typedef enum logic [2:0] {
+    SLOT_IDLE,
+    SLOT_WORD,
+    SLOT_RAW,
+    SLOT_CONFIG,
+    SLOT_READ
+  } slot_kind_t;
+
+  typedef struct packed {
+    slot_kind_t kind;
+    logic [7:0] path;
+    logic [31:0] data;
+  } slot_t;
+
+  // BENCH STATE
+  class prx_bench;
+    longint cycle = 0;   // the bench's cycle, set before every call from the module
+
+    // RANDOM NUMBERS
+    // A local generator keeps a run the same whatever the simulator does with $urandom.
+    longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+    function automatic int unsigned random32();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[47:16];
+    endfunction
+
+    function automatic int random_range(int low, int high);
+      return low + int'(random32() % 32'(high - low + 1));
+    endfunction
+
+    function automatic bit chance(int percent);
+      return int'(random32() % 100) < percent;
+    endfunction
+
+    // ERRORS
+    int errors = 0;
+
+    function automatic void fail(string message);
+      errors++;
+      $display("ERROR cycle %0d: %s", cycle, message);
+      if (errors >= 25) begin
+        $display("too many errors");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    function automatic string word_text(out_word_t word);
+      return $sformatf("path %0d data %08h bytes %0d sop %0d eop %0d status %03b", word.path, word.data,
+                       word.bytes, word.sop, word.eop, word.status);
+    endfunction
+
+    // SCOREBOARD STATE
+    prx_path_model models[LANES][PATHS];
+    prx_line_source sources[LANES][PATHS];
+    lane_settings_t settings[LANES];
+    bit configured[LANES][PATHS];
+
+    expect_t expected[LANES][$];
+    longint next_out[LANES];
+    bit in_frame[LANES][PATHS];
+
+    // counts the lane should hold
+    int unsigned count_good[LANES];
+    int unsigned count_fcs[LANES];
+    int unsigned count_abort[LANES];
+    int unsigned count_length[LANES];
+    int unsigned count_overflow[LANES];
+
+    // statistics
+    longint words_in[LANES];
+    longint words_accepted[LANES];
+    longint words_dropped[LANES];
+    longint words_out[LANES];
+    longint last_input[LANES];
+    int max_latency = 0;
+    int overflows = 0;
+    longint sram_reads[LANES][2];
+    longint sram_writes[LANES][2];
+
+    bit core_up = 0;        // core out of reset, as the bench tracks it
+    bit bist_on = 0;        // words dropped while BIST runs
+    bit check_enable = 0;   // outputs are judged only once reset has acted
+    longint grace_until = -1;
+
+    // COUNTS AND LIVE BANKS
+    // The bench predicts the bank that each access uses from the live-bank rules, which gives the
+    // SRAM enable counts per macro without looking inside the design.
+    bit live_bank[LANES][PATHS];
+    bit tag_valid[LANES][6];     // words by age in cycles, 0 driven this cycle
+    int tag_word_path[LANES][6];
+
+    function automatic void reset_scoreboard();
+      for (int l = 0; l < LANES; l++) begin
+        settings[l] = settings_reset();
+        next_out[l] = 0;
+        count_good[l] = 0;
+        count_fcs[l] = 0;
+        count_abort[l] = 0;
+        count_length[l] = 0;
+        count_overflow[l] = 0;
+        for (int p = 0; p < PATHS; p++) begin
+          models[l][p].enabled = 0;
+          configured[l][p] = 0;
+          live_bank[l][p] = 0;
+        end
+      end
+    endfunction
+
+    function automatic void clear_tables();
+      for (int l = 0; l < LANES; l++)
+        for (int p = 0; p < PATHS; p++) begin
+          models[l][p].enabled = 0;
+          configured[l][p] = 0;
+          live_bank[l][p] = 0;
+          in_frame[l][p] = 0;
+        end
+    endfunction
+
+    function automatic void count_push(int l, out_word_t word);
+      if (!word.eop)
+        return;
+      if (word.status == 3'b000)
+        count_good[l]++;
+      if (word.status[STATUS_FCS])
+        count_fcs[l]++;
+      if (word.status[STATUS_ABORT])
+        count_abort[l]++;
+      if (word.status[STATUS_LENGTH])
+        count_length[l]++;
+    endfunction
+
+    // Words pushed together either all fit in the lane's queue or overflow together. A word that
+    // finds the queue empty leaves 7 cycles after its input word, and no word may wait more than 3.
+    function automatic void accept(int l, int p, out_word_t pushes[$], longint in_cycle, bit timed);
+      longint start;
+      expect_t entry;
+      if (pushes.size() == 0)
+        return;
+      start = in_cycle + 7;
+      if (timed) begin
+        if (next_out[l] > start)
+          start = next_out[l];
+        if (start + pushes.size() - 1 - (in_cycle + 7) > 3) begin
+          models[l][p].overflow();
+          count_overflow[l]++;
+          overflows++;
+          return;
+        end
+        next_out[l] = start + pushes.size();
+      end
+      foreach (pushes[i]) begin
+        entry.word = pushes[i];
+        entry.in_cycle = in_cycle;
+        entry.out_cycle = start + i;
+        entry.timed = timed;
+        expected[l].push_back(entry);
+        count_push(l, pushes[i]);
+      end
+    endfunction
+
+    function automatic void lane_word(int l, int p, logic [31:0] data, longint in_cycle);
+      out_word_t pushes[$];
+      words_in[l]++;
+      last_input[l] = in_cycle;
+      if (!core_up || bist_on || !settings[l].enable || !models[l][p].enabled) begin
+        words_dropped[l]++;
+        return;
+      end
+      words_accepted[l]++;
+      models[l][p].word(data, settings[l], pushes);
+      accept(l, p, pushes, in_cycle, 1);
+      tag_valid[l][0] = 1;
+      tag_word_path[l][0] = p;
+    endfunction
+
+    function automatic void lane_command(int l, int p, logic [4:0] wdata, longint in_cycle, bit timed);
+      out_word_t pushes[$];
+      models[l][p].configure(wdata, pushes);
+      configured[l][p] = 1;
+      accept(l, p, pushes, in_cycle, timed);
+      sources[l][p].restart(wdata[1], wdata[0]);
+    endfunction
+
+    // Bank of each access: TAG reads the live bank, and WB of the word four slots later writes the other
+    // bank, or bank A when TAG is not reading that cycle.
+    function automatic void count_banks(int l, bit reading, int read_path, bit writing, int write_path);
+      bit bank;
+      if (reading) begin
+        bank = live_bank[l][read_path];
+        sram_reads[l][bank]++;
+      end
+      if (writing) begin
+        bank = reading ? !live_bank[l][read_path] : 1'b0;
+        sram_writes[l][bank]++;
+        live_bank[l][write_path] = bank;
+      end
+    endfunction
+
+    traffic_t traffic[LANES];
+    frames_t frames[LANES];
+    int lane_paths[LANES][$];
+    int hold_path[LANES];
+    bit lane_hold[LANES];
+    int random_idle_percent = 15;
+
+    int workload_index[LANES];
+    int workload_left[LANES];
+    int workload_path[LANES];
+    int line_phase[LANES];
+    int recent[LANES][6];
+    int sparse_wait[LANES];
+    int sparse_left[LANES];
+    int sparse_path[LANES];
+
+    slot_t directed[LANES][$];
+    context_t slot_context;
+    context_t slot_mask;
+
+    function automatic void stop_traffic();
+      for (int l = 0; l < LANES; l++) begin
+        traffic[l] = TRAFFIC_NONE;
+        directed[l] = {};
+      end
+    endfunction
+
+    // Eight data bytes with escapes on bytes 1, 4 and 6 fill exactly three words with the opening flag,
+    // and each of these words pushes one output word.
+    function automatic void add_workload_frame(int l, int p);
+      logic [7:0] frame[$];
+      logic [7:0] fcs[$];
+      logic [7:0] body[8];
+      bit good;
+      do begin
+        frame = {};
+        for (int i = 0; i < 4; i++)
+          frame.push_back(8'(random32()));
+        fcs_bytes(frame, sources[l][p].crc32, fcs);
+        foreach (fcs[i])
+          frame.push_back(fcs[i]);
+        good = (frame.size() == 8);
+        for (int i = 0; i < frame.size(); i++) begin
+          if (i == 1 || i == 4 || i == 6)
+            good = good && (frame[i] != 8'h5E);
+          else
+            good = good && (frame[i] != FLAG) && (frame[i] != ESCAPE);
+        end
+      end while (!good);
+      frame = frame[0:3];
+      sources[l][p].add_frame(frame, 1, 0, 0, 64'h52);
+    endfunction
+
+    function automatic logic [63:0] random_escapes(int percent);
+      logic [63:0] mask;
+      for (int i = 0; i < 64; i++)
+        mask[i] = chance(percent);
+      return mask;
+    endfunction
+
+    function automatic void add_random_frame(int l, int p, int length, bit with_fcs, bit bad_fcs, bit aborted,
+                                             int escape_percent);
+      logic [7:0] frame[$];
+      int fcs_length;
+      fcs_length = with_fcs ? (sources[l][p].crc32 ? 4 : 2) : 0;
+      frame = {};
+      for (int i = 0; i < length - fcs_length; i++)
+        frame.push_back(chance(8) ? (chance(50) ? FLAG : ESCAPE) : 8'(random32()));
+      sources[l][p].add_frame(frame, with_fcs, bad_fcs, aborted, random_escapes(escape_percent));
+    endfunction
+
+    function automatic void fill_frames(int l, int p);
+      int kind;
+      int maximum;
+      int escape_percent;
+      escape_percent = random_range(0, 3) * 10;
+      case (frames[l])
+        FRAMES_WORKLOAD:
+          add_workload_frame(l, p);
+        FRAMES_LONG: begin
+          add_random_frame(l, p, random_range(14, 72), 1, chance(10), 0, escape_percent);
+          if (chance(20))
+            sources[l][p].add_flags(1);
+        end
+        FRAMES_SHORT:
+          add_random_frame(l, p, random_range(1, 12), 1, chance(20), 0, escape_percent);
+        default: begin
+          kind = random_range(0, 99);
+          maximum = int'(settings[l].max_length[models[l][p].max_select]);
+          if (kind < 45)
+            add_random_frame(l, p, random_range(6, 40), 1, 0, 0, escape_percent);
+          else if (kind < 55)
+            add_random_frame(l, p, random_range(6, 40), 1, 1, 0, escape_percent);
+          else if (kind < 65)
+            add_random_frame(l, p, random_range(0, 30), 0, 0, 1, escape_percent);
+          else if (kind < 80) begin
+            case (random_range(0, 2))
+              0: add_random_frame(l, p, 1, 0, 0, 0, escape_percent);
+              1: add_random_frame(l, p, 5, 0, 0, 0, escape_percent);
+              default: add_random_frame(l, p, 10, 1, chance(30), 0, escape_percent);
+            endcase
+          end else if (kind < 88 && maximum < 200)
+            add_random_frame(l, p, maximum + random_range(1, 12), 1, 0, 0, escape_percent);
+          else
+            add_random_frame(l, p, 4 * random_range(2, 10), 1, 0, 0, escape_percent);
+          if (chance(25))
+            sources[l][p].add_flags(random_range(1, 3));
+          if (chance(5))
+            sources[l][p].bytes.push_back(ESCAPE);
+        end
+      endcase
+    endfunction
+
+    function automatic int pick_path(int l);
+      int p;
+      if (lane_paths[l].size() == 0)
+        return -1;
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        p = lane_paths[l][random_range(0, lane_paths[l].size() - 1)];
+        if (p != hold_path[l])
+          return p;
+      end
+      return -1;
+    endfunction
+
+    function automatic void traffic_word(int l, output bit valid, output int path);
+      int candidate;
+      valid = 0;
+      path = -1;
+      case (traffic[l])
+        TRAFFIC_WORKLOAD: begin
+          if (workload_left[l] == 0) begin
+            for (int attempt = 0; attempt < lane_paths[l].size(); attempt++) begin
+              workload_index[l] = (workload_index[l] + 1) % lane_paths[l].size();
+              if (lane_paths[l][workload_index[l]] != hold_path[l])
+                break;
+            end
+            workload_path[l] = lane_paths[l][workload_index[l]];
+            workload_left[l] = 3;
+            sources[l][workload_path[l]].bytes = {};
+            add_workload_frame(l, workload_path[l]);
+          end
+          workload_left[l]--;
+          path = workload_path[l];
+        end
+        TRAFFIC_LINE: begin
+          line_phase[l] = (line_phase[l] + 1) % 9;
+          if (line_phase[l] != 8)
+            path = pick_path(l);
+        end
+        TRAFFIC_RANDOM: begin
+          if (!chance(random_idle_percent)) begin
+            candidate = recent[l][random_range(0, 5)];
+            if (chance(50) && candidate >= 0 && candidate != hold_path[l])
+              path = candidate;
+            else
+              path = pick_path(l);
+          end
+          for (int k = 5; k > 0; k--)
+            recent[l][k] = recent[l][k-1];
+          recent[l][0] = path;
+        end
+        TRAFFIC_SPARSE: begin
+          if (sparse_left[l] > 0) begin
+            sparse_left[l]--;
+            path = sparse_path[l];
+          end else if (sparse_wait[l] > 0) begin
+            sparse_wait[l]--;
+          end else begin
+            sparse_wait[l] = random_range(8, 60);
+            sparse_left[l] = random_range(0, 3);
+            sparse_path[l] = pick_path(l);
+            path = sparse_path[l];
+          end
+        end
+        default: ;
+      endcase
+      if (path >= 0) begin
+        valid = 1;
+        while (sources[l][path].bytes.size() < 4)
+          fill_frames(l, path);
+      end
+    endfunction
+
+    // Frame structure as the packet buffer sees it, independent of the model.
+    function automatic void frame_check(int l, out_word_t got);
+      int p;
+      p = int'(got.path);
+      if (got.sop !== !in_frame[l][p])
+        fail($sformatf("lane %0d path %0d: sop %0d inside frame %0d", l, p, got.sop, in_frame[l][p]));
+      if (!got.eop && (got.bytes != 4 || got.status != 0))
+        fail($sformatf("lane %0d path %0d: word before the end with %s", l, p, word_text(got)));
+      if (got.bytes > 4)
+        fail($sformatf("lane %0d path %0d: %0d bytes", l, p, got.bytes));
+      for (int i = int'(got.bytes); i < 4; i++)
+        if (got.data[31 - 8 * i -: 8] != 8'h00)
+          fail($sformatf("lane %0d path %0d: unused byte not zero in %s", l, p, word_text(got)));
+      in_frame[l][p] = !got.eop;
+    endfunction
+
+    function automatic int setting_value(int l, int index);
+      case (index)
+        0: return int'(settings[l].enable);
+        1: return int'(settings[l].min_length);
+        default: return int'(settings[l].max_length[index-2]);
+      endcase
+    endfunction
+
+    function automatic int unsigned counter_value(int l, int index);
+      case (index)
+        0: return count_good[l];
+        1: return count_fcs[l];
+        2: return count_abort[l];
+        3: return count_length[l];
+        default: return count_overflow[l];
+      endcase
+    endfunction
+
+    // DIRECTED WORDS
+    function automatic void send(int l, int p, logic [31:0] plain);
+      slot_t slot;
+      slot.kind = SLOT_WORD;
+      slot.path = 8'(p);
+      slot.data = plain;
+      directed[l].push_back(slot);
+    endfunction
+
+    function automatic void send_idle(int l, int count);
+      slot_t slot;
+      slot.kind = SLOT_IDLE;
+      slot.path = 0;
+      slot.data = 0;
+      repeat (count)
+        directed[l].push_back(slot);
+    endfunction
+
+    function automatic void send_slot(int l, slot_kind_t kind, int p, logic [31:0] data);
+      slot_t slot;
+      slot.kind = kind;
+      slot.path = 8'(p);
+      slot.data = data;
+      directed[l].push_back(slot);
+    endfunction
+
+    // Whole frames of the path's source as directed words, for tests that place every word.
+    function automatic void send_frames(int l, int p, int words);
+      repeat (words) begin
+        while (sources[l][p].bytes.size() < 4)
+          fill_frames(l, p);
+        send_slot(l, SLOT_RAW, p, sources[l][p].take_word());
+      end
+    endfunction
+
+    function automatic void use_paths(int l, int paths[$], traffic_t kind, frames_t style);
+      lane_paths[l] = paths;
+      traffic[l] = kind;
+      frames[l] = style;
+      hold_path[l] = -1;
+      lane_hold[l] = 0;
+    endfunction
+
+    function automatic void spread_paths(int l, int count, int offset, output int paths[$]);
+      paths = {};
+      for (int i = 0; i < count; i++)
+        paths.push_back((offset + 37 * i + 11 * l) % PATHS);
+    endfunction
+
+    // MODEL CHECK
+    // Hand-made frames against the model, before any traffic, so a fault of the model shows by itself.
+    function automatic void model_expect(string what, out_word_t pushes[$], out_word_t wanted[$]);
+      if (pushes.size() != wanted.size()) begin
+        fail($sformatf("model check %s: %0d words, expected %0d", what, pushes.size(), wanted.size()));
+        return;
+      end
+      foreach (pushes[i])
+        if (pushes[i] !== wanted[i])
+          fail($sformatf("model check %s: word %0d is %s, expected %s", what, i, word_text(pushes[i]),
+                         word_text(wanted[i])));
+    endfunction
+
+    function automatic void model_check();
+      prx_path_model path;
+      prx_line_source line;
+      lane_settings_t lane;
+      out_word_t pushes[$];
+      out_word_t all[$];
+      out_word_t none[$];
+      logic [7:0] frame[$];
+      logic [7:0] fcs[$];
+      logic [31:0] crc;
+
+      lane = settings_reset();
+
+      // residues
+      frame = {8'h01, 8'h02, 8'h03, 8'h04, 8'h05};
+      fcs_bytes(frame, 1, fcs);
+      crc = crc_start(1);
+      foreach (frame[i])
+        crc = crc_byte(crc, frame[i], 1);
+      foreach (fcs[i])
+        crc = crc_byte(crc, fcs[i], 1);
+      if (crc != CRC32_RESIDUE)
+        fail($sformatf("model check: CRC-32 residue %08h", crc));
+      fcs_bytes(frame, 0, fcs);
+      crc = crc_start(0);
+      foreach (frame[i])
+        crc = crc_byte(crc, frame[i], 0);
+      foreach (fcs[i])
+        crc = crc_byte(crc, fcs[i], 0);
+      if (crc[15:0] != CRC16_RESIDUE[15:0])
+        fail($sformatf("model check: CRC-16 residue %04h", crc[15:0]));
+
+      // CRC-32 frame of eight bytes; the full word that ends with the flag carries the end
+      path = new(3);
+      path.configure(5'b10001, pushes);
+      frame = {8'h11, 8'h22, 8'h33, 8'h44};
+      fcs_bytes(frame, 1, fcs);
+      path.word({FLAG, 8'h11, 8'h22, 8'h33}, lane, pushes);
+      model_expect("crc32 first word", pushes, none);
+      path.word({8'h44, fcs[0], fcs[1], fcs[2]}, lane, pushes);
+      model_expect("crc32 second word", pushes, {make_word(3, 32'h11223344, 4, 1, 0, 0)});
+      path.word({fcs[3], FLAG, FLAG, FLAG}, lane, pushes);
+      model_expect("crc32 end", pushes, {make_word(3, {fcs[0], fcs[1], fcs[2], fcs[3]}, 4, 0, 1, 3'b000)});
+
+      // the same frame with the closing flag one word later ends with a zero-byte word
+      path.word({FLAG, 8'h11, 8'h22, 8'h33}, lane, pushes);
+      path.word({8'h44, fcs[0], fcs[1], fcs[2]}, lane, pushes);
+      path.word({fcs[3], 8'h7D, 8'h5E, 8'h00}, lane, pushes);
+      model_expect("data after full word", pushes, {make_word(3, {fcs[0], fcs[1], fcs[2], fcs[3]}, 4, 0, 0, 0)});
+      path.word({FLAG, FLAG, FLAG, FLAG}, lane, pushes);
+      model_expect("bad fcs end", pushes, {make_word(3, 32'h7E000000, 2, 0, 1, 3'b001)});
+
+      // CRC-16 frame of three bytes is below the minimum of four
+      path = new(9);
+      path.configure(5'b10000, pushes);
+      frame = {8'hA5};
+      fcs_bytes(frame, 0, fcs);
+      path.word({FLAG, 8'hA5, fcs[0], fcs[1]}, lane, pushes);
+      path.word({FLAG, FLAG, FLAG, FLAG}, lane, pushes);
+      model_expect("crc16 runt", pushes, {make_word(9, {8'hA5, fcs[0], fcs[1], 8'h00}, 3, 1, 1, 3'b100)});
+
+      // two pushes from one word: end of the frame in progress, then a frame between two flags
+      path.word({FLAG, 8'h01, 8'h02, 8'h03}, lane, pushes);
+      path.word({8'h04, 8'h05, FLAG, 8'h06}, lane, pushes);
+      model_expect("word and end", pushes, {make_word(9, 32'h01020304, 4, 1, 0, 0),
+                                            make_word(9, 32'h05000000, 1, 0, 1, 3'b001)});
+      path.word({FLAG, 8'h07, FLAG, FLAG}, lane, pushes);
+      model_expect("two ends", pushes, {make_word(9, 32'h06000000, 1, 1, 1, 3'b101),
+                                        make_word(9, 32'h07000000, 1, 1, 1, 3'b101)});
+
+      // escape split across words, 7D 7D, and an abort
+      path.word({8'h01, 8'h7D, 8'h7D, 8'h7D}, lane, pushes);
+      model_expect("escapes", pushes, none);
+      path.word({8'h5E, 8'h7D, FLAG, 8'h02}, lane, pushes);
+      model_expect("abort", pushes, {make_word(9, 32'h015D7E00, 3, 1, 1, 3'b010)});
+
+      // start pending across words (x 7E a b, then c d e f)
+      path.word({8'h99, FLAG, 8'hAA, 8'hBB}, lane, pushes);
+      path.word({8'hCC, 8'hDD, 8'hEE, 8'hFF}, lane, pushes);
+      model_expect("start pending", pushes, {make_word(9, 32'hAABBCCDD, 4, 1, 0, 0)});
+
+      // over the maximum: the bytes of the word are dropped and the flag in it ends the hunt
+      lane.max_length[0] = 14'd10;
+      path.word({8'h01, 8'h02, 8'h03, 8'h04}, lane, pushes);
+      model_expect("up to the maximum", pushes, {make_word(9, 32'hEEFF0102, 4, 0, 0, 0)});
+      path.word({8'h05, 8'h06, FLAG, 8'h07}, lane, pushes);
+      model_expect("over the maximum", pushes, {make_word(9, 32'h03040000, 2, 0, 1, 3'b100)});
+      path.word({FLAG, FLAG, FLAG, FLAG}, lane, pushes);
+      model_expect("after the maximum", pushes, {make_word(9, 32'h07000000, 1, 1, 1, 3'b101)});
+      lane = settings_reset();
+
+      // configuration write after a start word ends the frame with an abort
+      path.word({FLAG, 8'h01, 8'h02, 8'h03}, lane, pushes);
+      path.word({8'h04, 8'h05, 8'h06, 8'h07}, lane, pushes);
+      path.configure(5'b10000, pushes);
+      model_expect("configuration abort", pushes, {make_word(9, 32'h0, 0, 0, 1, 3'b010)});
+
+      // overflow owes an abort, pushed ahead of the next word
+      path.word({FLAG, 8'h01, 8'h02, 8'h03}, lane, pushes);
+      path.word({8'h04, 8'h05, 8'h06, 8'h07}, lane, pushes);
+      path.word({8'h08, 8'h09, FLAG, 8'h0A}, lane, pushes);
+      path.overflow();
+      path.word({8'h0B, FLAG, 8'h01, 8'h02}, lane, pushes);
+      model_expect("owed abort", pushes, {make_word(9, 32'h0, 0, 0, 1, 3'b010)});
+
+      // descrambler round trip with a good CRC-32 frame
+      path = new(5);
+      line = new();
+      path.configure(5'b10011, pushes);
+      line.restart(1, 1);
+      line.add_flags(7);
+      frame = {8'h7E, 8'h7D, 8'h00, 8'hFF, 8'h20, 8'h5E, 8'h5D, 8'h12, 8'h34, 8'h56, 8'h78, 8'h9A};
+      line.add_frame(frame, 1, 0, 0, 64'h0);
+      line.add_flags(4);
+      all = {};
+      while (line.bytes.size() >= 4) begin
+        path.word(line.take_word(), lane, pushes);
+        foreach (pushes[i])
+          all.push_back(pushes[i]);
+      end
+      if (all.size() != 4 || !all[3].eop || all[3].status != 3'b000 || all[0].data != 32'h7E7D00FF)
+        fail($sformatf("model check: scrambled frame gave %0d words", all.size()));
+    endfunction
+
+    function new();
+      for (int l = 0; l < LANES; l++) begin
+        for (int p = 0; p < PATHS; p++) begin
+          models[l][p] = new(p);
+          sources[l][p] = new();
+        end
+        traffic[l] = TRAFFIC_NONE;
+        frames[l] = FRAMES_LONG;
+        lane_paths[l] = {};
+        hold_path[l] = -1;
+        lane_hold[l] = 0;
+        workload_index[l] = 0;
+        workload_left[l] = 0;
+        workload_path[l] = 0;
+        line_phase[l] = 0;
+        sparse_wait[l] = 0;
+        sparse_left[l] = 0;
+        sparse_path[l] = 0;
+        words_in[l] = 0;
+        words_accepted[l] = 0;
+        words_dropped[l] = 0;
+        words_out[l] = 0;
+        last_input[l] = 0;
+        directed[l] = {};
+        for (int k = 0; k < 6; k++) begin
+          recent[l][k] = -1;
+          tag_valid[l][k] = 0;
+          tag_word_path[l][k] = 0;
+        end
+        for (int bank = 0; bank < 2; bank++) begin
+          sram_reads[l][bank] = 0;
+          sram_writes[l][bank] = 0;
+        end
+        expected[l] = {};
+        for (int p = 0; p < PATHS; p++)
+          in_frame[l][p] = 0;
+      end
+      reset_scoreboard();
+    endfunction
+
+    // DRIVER
+    // Inputs change at the falling edge, so the word of cycle n is taken at rising edge n + 1.
+    function automatic void drive_lane(int l, output bit valid, output int path, output logic [31:0] data);
+      slot_t slot;
+      valid = 0;
+      path = 0;
+      data = 32'h0;
+      for (int k = 5; k > 0; k--) begin
+        tag_valid[l][k] = tag_valid[l][k-1];
+        tag_word_path[l][k] = tag_word_path[l][k-1];
+      end
+      tag_valid[l][0] = 0;
+
+      if (lane_hold[l]) begin
+        valid = 0;
+      end else if (directed[l].size() > 0) begin
+        slot = directed[l].pop_front();
+        path = int'(slot.path);
+        case (slot.kind)
+          SLOT_WORD: begin
+            valid = 1;
+            data = sources[l][path].scramble_word(slot.data);
+          end
+          SLOT_RAW: begin
+            valid = 1;
+            data = slot.data;
+          end
+          SLOT_CONFIG:
+            lane_command(l, path, slot.data[4:0], cycle, 1);
+          SLOT_READ: begin
+            slot_context = models[l][path].context_value();
+            slot_mask = models[l][path].context_mask();
+          end
+          default: ;
+        endcase
+      end else begin
+        traffic_word(l, valid, path);
+        if (valid)
+          data = sources[l][path].take_word();
+      end
+      if (valid)
+        lane_word(l, path, data, cycle);
+
+      // TAG of the word driven in cycle n runs in cycle n + 1, and its WB in cycle n + 5
+      count_banks(l, tag_valid[l][1], tag_word_path[l][1], tag_valid[l][5], tag_word_path[l][5]);
+    endfunction
+
+    // MONITOR
+    function automatic void observe_lane(int l, logic valid, out_word_t got);
+      expect_t head;
+      int latency;
+      if (!check_enable)
+        return;
+      if (grace_until >= 0 && cycle >= grace_until) begin
+        expected[l] = {};
+        for (int p = 0; p < PATHS; p++)
+          in_frame[l][p] = 0;
+      end
+      if (valid === 1'b1) begin
+        words_out[l]++;
+        if (expected[l].size() == 0) begin
+          fail($sformatf("lane %0d: unexpected word %s", l, word_text(got)));
+        end else begin
+          head = expected[l].pop_front();
+          latency = int'(cycle - head.in_cycle);
+          if (got !== head.word) begin
+            fail($sformatf("lane %0d: expected %s, got %s (input cycle %0d)", l, word_text(head.word),
+                           word_text(got), head.in_cycle));
+          end else if (head.timed) begin
+            assert (latency <= 10)
+            else $error("lane %0d path %0d: latency %0d cycles", l, got.path, latency);
+            if (cycle != head.out_cycle)
+              fail($sformatf("lane %0d path %0d: word out at cycle %0d, expected at %0d", l, got.path, cycle,
+                             head.out_cycle));
+            if (latency > max_latency)
+              max_latency = latency;
+          end
+        end
+        frame_check(l, got);
+      end else if (valid !== 1'b0) begin
+        fail($sformatf("lane %0d: pkt_valid is %b", l, valid));
+      end
+      if (grace_until < 0 && expected[l].size() > 0 && expected[l][0].timed && cycle > expected[l][0].out_cycle) begin
+        fail($sformatf("lane %0d: missing word %s, due at cycle %0d", l, word_text(expected[l][0].word),
+                       expected[l][0].out_cycle));
+        void'(expected[l].pop_front());
+      end
+    endfunction
+
+    function automatic void end_observe();
+      if (grace_until >= 0 && cycle >= grace_until)
+        grace_until = -1;
+    endfunction
+  endclass
+
+endpackage
+
+module prx_tb;
+  import prx_pkg::*;
+  import prx_model_pkg::*;
+  import prx_tb_pkg::*;
+
+  localparam int SCAN_CHAINS = 2 * LANES + 2;
+
+  // APB MAP
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_BIST_MAP = 12'h008;
+  localparam logic [11:0] ADDR_TARGET = 12'h010;
+  localparam logic [11:0] ADDR_WDATA = 12'h014;
+  localparam logic [11:0] ADDR_OP = 12'h018;
+  localparam logic [11:0] ADDR_RESULT0 = 12'h020;
+
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_CORE_RESET = 1;
+  localparam int STATUS_ERROR = 2;
+  localparam int STATUS_BIST_DONE = 4;
+  localparam int STATUS_BIST_FAIL = 5;
+
+  // Configuration write data: bit 0 crc32, bit 1 descramble, 3:2 max_select, bit 4 enable
+  localparam logic [4:0] CONFIG_CRC32_SCRAMBLED = 5'b10011;
+  localparam logic [4:0] CONFIG_CRC16_PLAIN = 5'b10000;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [LANES-1:0] lane_valid = '0;
+  logic [32*LANES-1:0] lane_data = '0;
+  logic [8*LANES-1:0] lane_path = '0;
+  logic [LANES-1:0] pkt_valid;
+  logic [32*LANES-1:0] pkt_data;
+  logic [8*LANES-1:0] pkt_path;
+  logic [LANES-1:0] pkt_sop;
+  logic [LANES-1:0] pkt_eop;
+  logic [3*LANES-1:0] pkt_bytes;
+  logic [3*LANES-1:0] pkt_status;
+  logic apb_pclk = 1'b0;
+  logic apb_presetn = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic test_mode = 1'b0;
+  logic test_scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] test_scan_in = '0;
+  logic [SCAN_CHAINS-1:0] test_scan_out;
+  logic test_bist_en = 1'b0;
+  logic test_bist_done;
+  logic test_bist_fail;
+
+  prx dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lane_valid(lane_valid),
+    .lane_data(lane_data),
+    .lane_path(lane_path),
+    .pkt_valid(pkt_valid),
+    .pkt_data(pkt_data),
+    .pkt_path(pkt_path),
+    .pkt_sop(pkt_sop),
+    .pkt_eop(pkt_eop),
+    .pkt_bytes(pkt_bytes),
+    .pkt_status(pkt_status),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_mode(test_mode),
+    .test_scan_en(test_scan_en),
+    .test_scan_in(test_scan_in),
+    .test_scan_out(test_scan_out),
+    .test_bist_en(test_bist_en),
+    .test_bist_done(test_bist_done),
+    .test_bist_fail(test_bist_fail)
+  );
+
+  // CLOCKS
+  real period_ns = 0.714;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.714;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // 4.0 ns with a 1.3 ns offset, so the two clocks never share an edge pattern
+  initial begin
+    #1.3;
+    forever begin
+      #2.0;
+      apb_pclk = ~apb_pclk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  prx_bench sb;
+
+  // DRIVER
+  always @(negedge clk) begin
+    bit valid;
+    int path;
+    logic [31:0] data;
+    if (sb != null) begin
+      sb.cycle = cycle;
+      for (int l = 0; l < LANES; l++) begin
+        sb.drive_lane(l, valid, path, data);
+        lane_valid[l] = valid;
+        lane_data[32*l +: 32] = valid ? data : sb.random32();
+        lane_path[8*l +: 8] = valid ? 8'(path) : 8'(sb.random32());
+      end
+    end
+  end
+
+  // MONITOR
+  always @(negedge clk) begin
+    out_word_t got;
+    if (sb != null) begin
+      sb.cycle = cycle;
+      for (int l = 0; l < LANES; l++) begin
+        got.path = pkt_path[8*l +: 8];
+        got.data = pkt_data[32*l +: 32];
+        got.bytes = pkt_bytes[3*l +: 3];
+        got.sop = pkt_sop[l];
+        got.eop = pkt_eop[l];
+        got.status = pkt_status[3*l +: 3];
+        sb.observe_lane(l, pkt_valid[l], got);
+      end
+      sb.end_observe();
+    end
+  end
+  string test_name = "workload";
+
+  // APB ENGINE
+  // Every APB access runs in this one process, and the test tasks post requests to it. That keeps the
+  // simulator from copying the bus sequence into each call site.
+  typedef enum logic [1:0] {
+    REQUEST_TRANSFER,
+    REQUEST_START,
+    REQUEST_WAIT,
+    REQUEST_COMMAND
+  } request_kind_t;
+
+  typedef struct packed {
+    request_kind_t kind;
+    logic write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [3:0] strobe;
+    logic [2:0] op;
+  } request_t;
+
+  request_t requests[$];
+  int requests_issued = 0;
+  int requests_done = 0;
+  logic [31:0] reply_rdata = '0;
+  bit reply_slverr = 0;
+  logic [127:0] reply_result = '0;
+  logic [31:0] reply_status = '0;
+
+  function automatic logic [11:0] result_address(int index);
+    return ADDR_RESULT0 + 12'(4 * index);
+  endfunction
+
+  task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [3:0] strobe, output logic [31:0] rdata, output bit slverr);
+    int waited;
+    @(negedge apb_pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    apb_pstrb = write ? strobe : 4'h0;
+    @(negedge apb_pclk);
+    apb_penable = 1;
+    waited = 0;
+    while (apb_pready !== 1'b1 && waited < 400) begin
+      @(negedge apb_pclk);
+      waited++;
+    end
+    if (waited >= 400)
+      sb.fail($sformatf("APB transfer at %03h never completed", address));
+    rdata = apb_prdata;
+    slverr = (apb_pslverr === 1'b1);
+    @(posedge apb_pclk);
+    #0.2;
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  initial begin
+    request_t request;
+    logic [31:0] rdata;
+    bit slverr;
+    int polls;
+    forever begin
+      wait (requests.size() > 0);
+      request = requests.pop_front();
+      slverr = 0;
+      if (request.kind == REQUEST_TRANSFER) begin
+        bus_transfer(request.write, request.address, request.wdata, request.strobe, rdata, slverr);
+        reply_rdata = rdata;
+        reply_slverr = slverr;
+      end
+      if (request.kind == REQUEST_START || request.kind == REQUEST_COMMAND) begin
+        bus_transfer(1, ADDR_TARGET, {20'h0, request.address}, 4'hF, rdata, slverr);
+        bus_transfer(1, ADDR_WDATA, request.wdata, 4'hF, rdata, slverr);
+        bus_transfer(1, ADDR_OP, {29'h0, request.op}, 4'hF, rdata, slverr);
+        reply_slverr = slverr;
+      end
+      if (request.kind == REQUEST_WAIT || (request.kind == REQUEST_COMMAND && !reply_slverr)) begin
+        polls = 0;
+        do begin
+          bus_transfer(0, ADDR_STATUS, 0, 0, rdata, slverr);
+          polls++;
+        end while (rdata[STATUS_BUSY] && polls < 300);
+        if (rdata[STATUS_BUSY])
+          sb.fail("command never completed");
+        reply_status = rdata;
+        reply_result = '0;
+        if (request.kind == REQUEST_COMMAND && request.op == OP_PATH_READ) begin
+          for (int i = 0; i < 4; i++) begin
+            bus_transfer(0, result_address(i), 0, 0, rdata, slverr);
+            reply_result[32*i +: 32] = rdata;
+          end
+        end else if (request.kind == REQUEST_COMMAND && request.op != OP_PATH_WRITE && request.op != OP_SETTING_WRITE) begin
+          bus_transfer(0, ADDR_RESULT0, 0, 0, rdata, slverr);
+          reply_result[31:0] = rdata;
+        end
+      end
+      requests_done++;
+    end
+  end
+
+  task automatic post(request_kind_t kind, bit write, logic [11:0] address, logic [31:0] wdata, logic [3:0] strobe,
+                      logic [2:0] op);
+    request_t request;
+    int ticket;
+    request.kind = kind;
+    request.write = write;
+    request.address = address;
+    request.wdata = wdata;
+    request.strobe = strobe;
+    request.op = op;
+    requests.push_back(request);
+    requests_issued++;
+    ticket = requests_issued;
+    wait (requests_done >= ticket);
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [3:0] strobe, output logic [31:0] rdata, output bit slverr);
+    post(REQUEST_TRANSFER, write, address, wdata, strobe, 0);
+    rdata = reply_rdata;
+    slverr = reply_slverr;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+    post(REQUEST_TRANSFER, 1, address, wdata, 4'hF, 0);
+    if (reply_slverr)
+      sb.fail($sformatf("APB write %03h = %08h ended with PSLVERR", address, wdata));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+    post(REQUEST_TRANSFER, 0, address, 0, 0, 0);
+    rdata = reply_rdata;
+    if (reply_slverr)
+      sb.fail($sformatf("APB read %03h ended with PSLVERR", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                            input string what);
+    post(REQUEST_TRANSFER, 0, address, 0, 0, 0);
+    if (reply_slverr || (reply_rdata & mask) !== (value & mask))
+      sb.fail($sformatf("%s: read %08h, expected %08h (mask %08h)", what, reply_rdata, value, mask));
+  endtask
+
+  // COMMANDS
+  task automatic command_start(input logic [2:0] op, input int lane, input int index, input logic [31:0] wdata,
+                               output bit slverr);
+    post(REQUEST_START, 1, {4'(lane), 8'(index)}, wdata, 4'hF, op);
+    slverr = reply_slverr;
+  endtask
+
+  task automatic command_wait(output logic [31:0] status);
+    post(REQUEST_WAIT, 0, 0, 0, 0, 0);
+    status = reply_status;
+  endtask
+
+  task automatic command(input logic [2:0] op, input int lane, input int index, input logic [31:0] wdata,
+                         output logic [127:0] result, output bit error);
+    post(REQUEST_COMMAND, 1, {4'(lane), 8'(index)}, wdata, 4'hF, op);
+    if (reply_slverr)
+      sb.fail($sformatf("command %0d lane %0d index %0d refused with PSLVERR", op, lane, index));
+    error = reply_status[STATUS_ERROR];
+    result = reply_result;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  // Hold the lane for two falling edges, so the driver has sent its last word before the model moves on.
+  task automatic hold_lane(int l);
+    sb.lane_hold[l] = 1;
+    wait_cycles(2);
+  endtask
+
+  task automatic quiesce_lane(int l);
+    int waited;
+    waited = 0;
+    while (sb.directed[l].size() > 0 && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    hold_lane(l);
+    waited = 0;
+    while ((sb.expected[l].size() > 0 || cycle - sb.last_input[l] < 12) && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 3000)
+      sb.fail($sformatf("lane %0d never drained", l));
+  endtask
+
+  task automatic drain_all();
+    for (int l = 0; l < LANES; l++)
+      quiesce_lane(l);
+    for (int l = 0; l < LANES; l++)
+      sb.lane_hold[l] = 0;
+  endtask
+
+  task automatic configure(int l, int p, logic [4:0] wdata);
+    logic [127:0] result;
+    bit error;
+    bit held;
+    held = sb.lane_hold[l];
+    hold_lane(l);
+    sb.lane_command(l, p, wdata, cycle, 0);
+    command(OP_PATH_WRITE, l, p, {27'h0, wdata}, result, error);
+    if (error)
+      sb.fail($sformatf("configuration of lane %0d path %0d set the error bit", l, p));
+    sb.lane_hold[l] = held;
+  endtask
+
+  task automatic configure_lane(int l, int paths[$], logic [4:0] wdata, bit random_config);
+    logic [4:0] value;
+    logic [31:0] bits;
+    foreach (paths[i]) begin
+      value = wdata;
+      bits = sb.random32();
+      if (random_config)
+        value = {1'b1, 1'b0, bits[0], bits[1], bits[2]};
+      configure(l, paths[i], value);
+    end
+  endtask
+
+  task automatic set_lane(int l, int index, int value);
+    logic [127:0] result;
+    bit error;
+    bit held;
+    held = sb.lane_hold[l];
+    quiesce_lane(l);
+    case (index)
+      0: sb.settings[l].enable = value[0];
+      1: sb.settings[l].min_length = 14'(value);
+      default: sb.settings[l].max_length[index-2] = 14'(value);
+    endcase
+    command(OP_SETTING_WRITE, l, index, value, result, error);
+    if (error)
+      sb.fail($sformatf("setting %0d of lane %0d set the error bit", index, l));
+    sb.lane_hold[l] = held;
+  endtask
+
+  task automatic check_settings(int l);
+    logic [127:0] result;
+    bit error;
+    bit held;
+    held = sb.lane_hold[l];
+    quiesce_lane(l);
+    for (int index = 0; index < 6; index++) begin
+      command(OP_SETTING_READ, l, index, 0, result, error);
+      if (error || result[13:0] !== 14'(sb.setting_value(l, index)) || (index == 0 && result[31:1] !== '0))
+        sb.fail($sformatf("lane %0d setting %0d reads %0h (error %0d), expected %0h", l, index, result[31:0], error,
+                       sb.setting_value(l, index)));
+    end
+    sb.lane_hold[l] = held;
+  endtask
+
+  task automatic check_counters(int l, int last_index);
+    logic [127:0] result;
+    bit error;
+    bit held;
+    held = sb.lane_hold[l];
+    quiesce_lane(l);
+    for (int index = 0; index <= last_index; index++) begin
+      command(OP_COUNTER_READ, l, index, 0, result, error);
+      if (error || result[31:0] !== sb.counter_value(l, index))
+        sb.fail($sformatf("lane %0d counter %0d reads %0d (error %0d), expected %0d", l, index, result[31:0], error,
+                       sb.counter_value(l, index)));
+    end
+    sb.lane_hold[l] = held;
+  endtask
+
+  task automatic check_context(int l, int p);
+    logic [127:0] result;
+    context_t value;
+    context_t mask;
+    bit error;
+    bit held;
+    held = sb.lane_hold[l];
+    hold_lane(l);
+    value = sb.models[l][p].context_value();
+    mask = sb.models[l][p].context_mask();
+    command(OP_PATH_READ, l, p, 0, result, error);
+    if (error || ((result ^ value) & mask) !== '0)
+      sb.fail($sformatf("lane %0d path %0d context %032h, expected %032h under mask %032h", l, p, result, value,
+                     mask));
+    sb.lane_hold[l] = held;
+  endtask
+
+  task automatic wait_directed();
+    int waited;
+    waited = 0;
+    for (int l = 0; l < LANES; l++)
+      while (sb.directed[l].size() > 0 && waited < 20000) begin
+        wait_cycles(1);
+        waited++;
+      end
+  endtask
+
+  // RESETS
+  task automatic core_reset(int low_cycles);
+    @(negedge clk);
+    rst_n = 0;
+    sb.stop_traffic();
+    sb.core_up = 0;
+    sb.grace_until = cycle + 8;
+    sb.reset_scoreboard();
+    wait_cycles(low_cycles);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[STATUS_CORE_RESET] && polls < 100);
+    if (status[STATUS_CORE_RESET])
+      sb.fail("core_reset never cleared");
+    sb.core_up = 1;
+  endtask
+
+  // TESTS
+  int paths_a[$];
+  int paths_b[$];
+  logic [127:0] result;
+  logic [31:0] status;
+  logic [31:0] rdata;
+  bit error;
+  bit slverr;
+  longint window_start;
+  longint window_end;
+
+  task automatic run_workload();
+    int cycles;
+    longint fewest;
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 4, 16, paths_a);
+      configure_lane(l, paths_a, CONFIG_CRC32_SCRAMBLED, 0);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 4, 16, paths_a);
+      sb.use_paths(l, paths_a, TRAFFIC_WORKLOAD, FRAMES_WORKLOAD);
+      sb.words_accepted[l] = 0;
+    end
+    window_start = cycle + 1;
+    cycles = 1800;
+    wait_cycles(cycles);
+    window_end = cycle;
+    sb.stop_traffic();
+    fewest = sb.words_accepted[0];
+    for (int l = 0; l < LANES; l++)
+      if (sb.words_accepted[l] < fewest)
+        fewest = sb.words_accepted[l];
+    drain_all();
+    for (int l = 0; l < LANES; l++)
+      if (sb.words_out[l] != sb.words_accepted[l] - 4)
+        sb.fail($sformatf("lane %0d: %0d output words for %0d input words", l, sb.words_out[l], sb.words_accepted[l]));
+    check_counters(0, 4);
+    check_counters(LANES - 1, 4);
+    $display("FIGURE lane_gbps %0.2f", 32.0 * real'(fewest) / (real'(window_end - window_start + 1) * period_ns));
+    $display("FIGURE latency_cycles %0d", sb.max_latency);
+    $display("FIGURE workload_start_ns %0.1f", real'(window_start) * period_ns);
+    $display("FIGURE workload_end_ns %0.1f", real'(window_end) * period_ns);
+  endtask
+
+  task automatic run_full();
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 5, 3, paths_a);
+      configure_lane(l, paths_a, 0, 1);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 5, 3, paths_a);
+      sb.use_paths(l, paths_a, TRAFFIC_LINE, FRAMES_LONG);
+      sb.line_phase[l] = l;
+    end
+    window_start = cycle;
+    wait_cycles(2000);
+    window_end = cycle;
+    sb.stop_traffic();
+    drain_all();
+    check_counters(0, 4);
+    check_counters(LANES / 2, 4);
+    $display("FIGURE full_start_ns %0.1f", real'(window_start) * period_ns);
+    $display("FIGURE full_end_ns %0.1f", real'(window_end) * period_ns);
+  endtask
+
+  task automatic run_partial();
+    for (int l = LANES - 2; l < LANES; l++) begin
+      sb.spread_paths(l, 6, 5, paths_a);
+      configure_lane(l, paths_a, 0, 1);
+    end
+    for (int l = LANES - 2; l < LANES; l++) begin
+      sb.spread_paths(l, 6, 5, paths_a);
+      sb.use_paths(l, paths_a, TRAFFIC_LINE, FRAMES_LONG);
+    end
+    window_start = cycle;
+    wait_cycles(2000);
+    window_end = cycle;
+    sb.stop_traffic();
+    drain_all();
+    check_counters(LANES - 1, 4);
+    $display("FIGURE partial_start_ns %0.1f", real'(window_start) * period_ns);
+    $display("FIGURE partial_end_ns %0.1f", real'(window_end) * period_ns);
+  endtask
+
+  task automatic run_idle();
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 1, 7, paths_a);
+      configure_lane(l, paths_a, CONFIG_CRC32_SCRAMBLED, 0);
+    end
+    drain_all();
+    window_start = cycle;
+    wait_cycles(2500);
+    window_end = cycle;
+    for (int l = 0; l < LANES; l++)
+      if (sb.words_out[l] != 0)
+        sb.fail($sformatf("lane %0d: %0d output words with no input", l, sb.words_out[l]));
+    $display("FIGURE idle_start_ns %0.1f", real'(window_start) * period_ns);
+    $display("FIGURE idle_end_ns %0.1f", real'(window_end) * period_ns);
+
+    // the lanes still work after the long idle
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 1, 7, paths_a);
+      sb.send(l, paths_a[0], {FLAG, 8'h31, 8'h32, 8'h33});
+      sb.send(l, paths_a[0], {8'h34, 8'h35, FLAG, FLAG});
+    end
+    wait_directed();
+    drain_all();
+  endtask
+
+  task automatic run_random();
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, (l < 2) ? 10 : 4, 1, paths_a);
+      configure_lane(l, paths_a, 0, 1);
+      if (l % 2 == 0)
+        set_lane(l, 1, 16);
+      set_lane(l, 3, 40 + 4 * l);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, (l < 2) ? 10 : 4, 1, paths_a);
+      paths_a.push_back((200 + l) % PATHS);   // never configured, so dropped
+      sb.use_paths(l, paths_a, TRAFFIC_RANDOM, FRAMES_RANDOM);
+      for (int k = 0; k < 6; k++)
+        sb.recent[l][k] = -1;
+    end
+    wait_cycles(1500);
+    sb.random_idle_percent = 2;
+    wait_cycles(700);
+    sb.random_idle_percent = 30;
+    wait_cycles(800);
+    sb.stop_traffic();
+    drain_all();
+    check_counters(0, 4);
+    check_counters(3, 4);
+    sb.spread_paths(1, 10, 1, paths_a);
+    for (int i = 0; i < 3; i++)
+      check_context(1, paths_a[i]);
+  endtask
+
+  task automatic run_commands();
+    logic [4:0] config_value;
+    int path;
+
+    // registers
+    apb_expect(ADDR_ID, {16'h5052, 8'h00, 8'(LANES)}, 32'hFFFF_00FF, "ID");
+    apb_transfer(0, 12'h00C, 0, 0, rdata, slverr);
+    if (!slverr || rdata !== 0)
+      sb.fail($sformatf("unmapped read gave %08h, PSLVERR %0d", rdata, slverr));
+    apb_transfer(0, 12'h7F0, 0, 0, rdata, slverr);
+    if (!slverr || rdata !== 0)
+      sb.fail($sformatf("unmapped read gave %08h, PSLVERR %0d", rdata, slverr));
+    apb_transfer(1, ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, rdata, slverr);
+    if (slverr)
+      sb.fail("write to STATUS ended with PSLVERR");
+    apb_expect(ADDR_STATUS, 0, 32'h37, "STATUS after a write to it");
+    apb_write(ADDR_TARGET, 32'h0);
+    apb_transfer(1, ADDR_TARGET, 32'hFFFF_05FF, 4'b0010, rdata, slverr);
+    apb_transfer(1, ADDR_TARGET, 32'hFFFF_FFAB, 4'b0001, rdata, slverr);
+    apb_expect(ADDR_TARGET, 32'h5AB, 32'hFFF, "CMD_TARGET after byte writes");
+    apb_write(ADDR_WDATA, 32'h0000_1234);
+    apb_transfer(1, ADDR_WDATA, 32'h0000_5600, 4'b0010, rdata, slverr);
+    apb_expect(ADDR_WDATA, 32'h5634, 32'h3FFF, "CMD_WDATA after a byte write");
+
+    // configuration and context reads in idle slots
+    sb.spread_paths(0, 3, 2, paths_a);
+    configure_lane(0, paths_a, CONFIG_CRC32_SCRAMBLED, 0);
+    check_context(0, paths_a[0]);
+    configure(0, paths_a[1], CONFIG_CRC16_PLAIN);
+    check_context(0, paths_a[1]);
+    sb.use_paths(0, paths_a, TRAFFIC_RANDOM, FRAMES_RANDOM);
+    for (int k = 0; k < 6; k++)
+      sb.recent[0][k] = -1;
+    sb.random_idle_percent = 50;
+    wait_cycles(300);
+    foreach (paths_a[i])
+      check_context(0, paths_a[i]);
+    sb.lane_hold[0] = 0;
+    wait_cycles(200);
+    sb.traffic[0] = TRAFFIC_NONE;
+    drain_all();
+
+    // mid-frame context and a configuration write after the start word
+    path = paths_a[2];
+    configure(0, path, CONFIG_CRC16_PLAIN);
+    sb.send(0, path, {FLAG, 8'h41, 8'h42, 8'h43});
+    sb.send(0, path, {8'h44, 8'h45, 8'h7D, 8'h7D});
+    wait_directed();
+    check_context(0, path);
+    configure(0, path, CONFIG_CRC32_SCRAMBLED);
+    drain_all();
+    check_context(0, path);
+    check_counters(0, 4);
+
+    // a command while busy waits behind a lane with a word every cycle
+    sb.spread_paths(2, 4, 9, paths_a);
+    configure_lane(2, paths_a, CONFIG_CRC32_SCRAMBLED, 0);
+    path = paths_a[3];
+    sb.use_paths(2, paths_a, TRAFFIC_WORKLOAD, FRAMES_WORKLOAD);
+    sb.hold_path[2] = path;
+    wait_cycles(20);
+    command_start(OP_PATH_READ, 2, path, 0, slverr);
+    if (slverr)
+      sb.fail("context read refused");
+    wait_cycles(60);
+    apb_expect(ADDR_STATUS, 1, 1, "busy while the lane has no idle slot");
+    apb_transfer(1, ADDR_OP, OP_SETTING_READ, 4'hF, rdata, slverr);
+    if (!slverr)
+      sb.fail("command while busy did not end with PSLVERR");
+    apb_write(ADDR_TARGET, {20'h0, 4'd2, 8'(paths_a[0])});
+    apb_write(ADDR_WDATA, 32'h1F);
+    apb_expect(ADDR_STATUS, 1, 1, "busy after a refused command");
+    sb.slot_context = '0;
+    sb.slot_mask = '1;
+    sb.send_slot(2, SLOT_READ, path, 0);
+    wait_directed();
+    command_wait(status);
+    if (status[STATUS_ERROR])
+      sb.fail("context read set the error bit");
+    for (int i = 0; i < 4; i++) begin
+      apb_read(result_address(i), rdata);
+      result[32*i +: 32] = rdata;
+    end
+    if (((result ^ sb.slot_context) & sb.slot_mask) !== '0)
+      sb.fail($sformatf("context read in a gap gave %032h, expected %032h", result, sb.slot_context));
+
+    // configuration write in the gap, and a word of the path on the very next cycle (descrambler on)
+    command_start(OP_PATH_WRITE, 2, path, CONFIG_CRC32_SCRAMBLED, slverr);
+    wait_cycles(60);
+    sb.send_slot(2, SLOT_CONFIG, path, CONFIG_CRC32_SCRAMBLED);
+    sb.send(2, path, {FLAG, 8'h51, 8'h52, 8'h53});
+    sb.send(2, path, {8'h54, 8'h55, 8'h56, 8'h57});
+    sb.send(2, path, {8'h58, 8'h59, 8'h5A, 8'h5B});
+    wait_directed();
+    command_wait(status);
+    wait_cycles(30);
+
+    // the same again in mid-frame, so the abort end word has a known place in the lane's order
+    command_start(OP_PATH_WRITE, 2, path, CONFIG_CRC16_PLAIN, slverr);
+    wait_cycles(60);
+    sb.send_slot(2, SLOT_CONFIG, path, CONFIG_CRC16_PLAIN);
+    sb.send(2, path, {FLAG, FLAG, 8'h61, 8'h62});
+    wait_directed();
+    command_wait(status);
+    sb.traffic[2] = TRAFFIC_NONE;
+    drain_all();
+    check_counters(2, 4);
+
+    // lane settings
+    check_settings(3);
+    set_lane(3, 1, 16);
+    set_lane(3, 2, 100);
+    set_lane(3, 3, 200);
+    set_lane(3, 4, 300);
+    set_lane(3, 5, 12345);
+    check_settings(3);
+
+    // a disabled lane and a disabled path drop words
+    sb.spread_paths(3, 3, 4, paths_a);
+    configure_lane(3, paths_a, 0, 1);
+    sb.use_paths(3, paths_a, TRAFFIC_LINE, FRAMES_LONG);
+    wait_cycles(150);
+    set_lane(3, 0, 0);
+    sb.lane_hold[3] = 0;
+    wait_cycles(150);
+    set_lane(3, 0, 1);
+    sb.lane_hold[3] = 0;
+    wait_cycles(150);
+    configure(3, paths_a[0], 5'b00000);
+    wait_cycles(150);
+    sb.traffic[3] = TRAFFIC_NONE;
+    drain_all();
+    check_counters(3, 4);
+    if (sb.words_dropped[3] == 0)
+      sb.fail("no word was dropped on lane 3");
+
+    // bad operation, lane and index
+    command(3'd5, 0, 0, 0, result, error);
+    if (!error || result[31:0] !== 0)
+      sb.fail($sformatf("operation 5: error %0d result %08h", error, result[31:0]));
+    command(OP_PATH_WRITE, 0, 0, 0, result, error);
+    if (error)
+      sb.fail("error bit stayed after a good command");
+    sb.models[0][0].enabled = 0;
+    command(3'd7, 1, 1, 0, result, error);
+    if (!error)
+      sb.fail("operation 7 did not set the error bit");
+    command(OP_SETTING_READ, LANES, 0, 0, result, error);
+    if (!error || result[31:0] !== 0)
+      sb.fail("setting read of a lane beyond the last did not set the error bit");
+    command(OP_PATH_WRITE, 15, 3, 5'b10000, result, error);
+    if (!error)
+      sb.fail("path command to lane 15 did not set the error bit");
+    command(OP_SETTING_READ, 1, 6, 0, result, error);
+    if (!error || result[31:0] !== 0)
+      sb.fail("setting index 6 did not set the error bit");
+    command(OP_SETTING_WRITE, 1, 7, 99, result, error);
+    if (!error)
+      sb.fail("setting write to index 7 did not set the error bit");
+    command(OP_COUNTER_READ, 1, 5, 0, result, error);
+    if (!error || result[31:0] !== 0)
+      sb.fail("counter index 5 did not set the error bit");
+    command(OP_COUNTER_READ, 1, 0, 0, result, error);
+    if (error)
+      sb.fail("error bit stayed after a good counter read");
+    check_settings(1);
+  endtask
+
+  task automatic run_resets();
+    int path;
+    bit refused;
+
+    // traffic on the low lanes, the high lanes configured but idle
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 2, 6, paths_a);
+      configure_lane(l, paths_a, CONFIG_CRC32_SCRAMBLED, 0);
+    end
+    for (int l = 0; l < LANES / 2; l++) begin
+      sb.spread_paths(l, 2, 6, paths_a);
+      sb.use_paths(l, paths_a, TRAFFIC_LINE, FRAMES_LONG);
+    end
+    wait_cycles(300);
+
+    // core reset alone, in mid-traffic; the next command is written while the core is in reset
+    fork
+      core_reset(120);
+      begin
+        wait_cycles(20);
+        apb_expect(ADDR_STATUS, 32'h2, 32'h3, "STATUS in core reset");
+        apb_write(ADDR_TARGET, {20'h0, 4'd0, 8'd1});
+        apb_write(ADDR_WDATA, 32'h0);
+        apb_transfer(1, ADDR_OP, OP_SETTING_READ, 4'hF, rdata, slverr);
+        if (!slverr)
+          sb.fail("command in core reset did not end with PSLVERR");
+      end
+    join
+
+    // a word on every lane and a command in the first cycle after the reset
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 2, 6, paths_a);
+      sb.send(l, paths_a[0], {FLAG, 8'h71, FLAG, 8'h72});
+      sb.send(l, paths_a[1], {FLAG, 8'h73, FLAG, 8'h74});
+    end
+    sb.core_up = 1;
+    apb_transfer(1, ADDR_OP, OP_SETTING_READ, 4'hF, rdata, refused);
+    if (!refused) begin
+      command_wait(status);
+      apb_expect(ADDR_RESULT0, 32'(MIN_LENGTH_RESET), 32'hFFFF_FFFF, "setting read just after core reset");
+    end
+    $display("command in the first cycle after core reset: %s", refused ? "refused" : "accepted");
+    wait_core_ready();
+    apb_expect(ADDR_STATUS, 0, 32'h37, "STATUS after core reset");
+    wait_directed();
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 2, 6, paths_a);
+      sb.send(l, paths_a[0], {FLAG, 8'h75, FLAG, 8'h76});
+    end
+    wait_directed();
+    drain_all();
+    for (int l = 0; l < LANES; l++)
+      if (sb.words_out[l] != 0 && l >= LANES / 2)
+        sb.fail($sformatf("lane %0d, idle before the reset, sent %0d words", l, sb.words_out[l]));
+    check_settings(0);
+    check_counters(LANES - 1, 4);
+
+    // again configured, then APB reset alone in mid-traffic with a command in flight
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 2, 6, paths_a);
+      configure_lane(l, paths_a, CONFIG_CRC16_PLAIN, 0);
+      sb.use_paths(l, paths_a, TRAFFIC_LINE, FRAMES_LONG);
+    end
+    wait_cycles(100);
+    sb.spread_paths(5, 2, 6, paths_a);
+    sb.hold_path[5] = paths_a[1];
+    command_start(OP_PATH_READ, 5, paths_a[1], 0, slverr);
+    @(negedge apb_pclk);
+    apb_presetn = 0;
+    repeat (3)
+      @(negedge apb_pclk);
+    apb_presetn = 1;
+    apb_transfer(0, ADDR_ID, 0, 0, rdata, slverr);
+    if (slverr || rdata[31:16] !== 16'h5052)
+      sb.fail($sformatf("access just after APB reset read %08h, PSLVERR %0d", rdata, slverr));
+    apb_expect(ADDR_STATUS, 0, 32'h1, "busy after APB reset");
+    wait_cycles(200);
+    for (int i = 0; i < 4; i++)
+      apb_expect(result_address(i), 0, 32'hFFFF_FFFF, "result after APB reset");
+    apb_expect(ADDR_TARGET, 0, 32'hFFF, "CMD_TARGET after APB reset");
+    sb.hold_path[5] = -1;
+    sb.stop_traffic();
+    drain_all();
+    check_counters(5, 4);
+
+    // one-cycle APB reset after an odd number of commands, the last one on a path in use
+    path = paths_a[0];
+    configure(0, 0, CONFIG_CRC16_PLAIN);
+    command(OP_COUNTER_READ, 0, 0, 0, result, error);
+    configure(5, path, CONFIG_CRC32_SCRAMBLED);
+    sb.send(5, path, {FLAG, 8'h81, 8'h82, 8'h83});
+    sb.send(5, path, {8'h84, 8'h85, 8'h86, 8'h87});
+    sb.send(0, 0, {FLAG, 8'h91, 8'h92, 8'h93});
+    sb.send(0, 0, {8'h94, 8'h95, 8'h96, 8'h97});
+    wait_directed();
+    @(negedge apb_pclk);
+    apb_presetn = 0;
+    @(negedge apb_pclk);
+    apb_presetn = 1;
+    wait_cycles(200);
+    apb_expect(ADDR_STATUS, 0, 32'h1, "busy after a short APB reset");
+    sb.send(5, path, {8'h88, FLAG, FLAG, FLAG});
+    sb.send(0, 0, {8'h98, FLAG, FLAG, FLAG});
+    wait_directed();
+    drain_all();
+
+    // one-cycle core reset after an odd number of commands
+    command(OP_COUNTER_READ, 0, 1, 0, result, error);
+    command(OP_COUNTER_READ, 0, 2, 0, result, error);
+    configure(5, path, CONFIG_CRC32_SCRAMBLED);
+    drain_all();
+    core_reset(1);
+    wait_core_ready();
+    apb_expect(ADDR_STATUS, 0, 32'h1, "busy after a short core reset");
+    sb.send(5, path, {FLAG, 8'hA1, FLAG, 8'hA2});
+    sb.send(0, 0, {FLAG, 8'hA3, FLAG, 8'hA4});
+    wait_directed();
+    wait_cycles(100);
+    apb_expect(ADDR_STATUS, 0, 32'h1, "busy long after a short core reset");
+    drain_all();
+    configure(5, path, CONFIG_CRC16_PLAIN);
+    sb.send(5, path, {FLAG, 8'hB1, FLAG, 8'hB2});
+    wait_directed();
+    drain_all();
+  endtask
+
+  task automatic run_bist();
+    int waited;
+    longint accepted_before[LANES];
+
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 2, 8, paths_a);
+      configure_lane(l, paths_a, 0, 1);
+      sb.send_frames(l, paths_a[0], 12);
+    end
+    wait_directed();
+    drain_all();
+
+    @(negedge clk);
+    test_bist_en = 1;
+    sb.bist_on = 1;
+    sb.clear_tables();
+    wait_cycles(40);
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 2, 8, paths_a);
+      sb.send(l, paths_a[1], {FLAG, 8'h11, FLAG, 8'h12});
+    end
+    command(OP_SETTING_READ, 2, 2, 0, result, error);
+    if (error || result[13:0] !== MAX_LENGTH0_RESET)
+      sb.fail("lane setting read during BIST");
+    sb.spread_paths(1, 2, 8, paths_a);
+    command_start(OP_PATH_WRITE, 1, paths_a[1], CONFIG_CRC16_PLAIN, slverr);
+    waited = 0;
+    while (test_bist_done !== 1'b1 && waited < 12000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (test_bist_done !== 1'b1)
+      sb.fail("test_bist_done never rose");
+    if (test_bist_fail !== 1'b0)
+      sb.fail("test_bist_fail is set");
+    apb_expect(ADDR_STATUS, 32'h11, 32'h31, "STATUS at the end of BIST");
+    apb_expect(ADDR_BIST_MAP, 0, 32'hFFFF_FFFF, "BIST_MAP");
+    wait_cycles(20);
+    if (test_bist_done !== 1'b1)
+      sb.fail("test_bist_done fell while test_bist_en is high");
+    $display("FIGURE bist_cycles %0d", waited + 40);
+
+    @(negedge clk);
+    test_bist_en = 0;
+    wait_cycles(30);
+    sb.bist_on = 0;
+    if (test_bist_done !== 1'b0)
+      sb.fail("test_bist_done stayed after test_bist_en fell");
+    command_wait(status);
+    sb.lane_command(1, paths_a[1], CONFIG_CRC16_PLAIN, cycle, 0);
+    for (int l = 0; l < LANES; l++)
+      accepted_before[l] = sb.words_accepted[l];
+
+    // every path but the one configured after BIST drops its words
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 2, 8, paths_a);
+      sb.send_frames(l, paths_a[0], 8);
+      sb.send(l, paths_a[1], {FLAG, 8'h21, FLAG, 8'h22});
+    end
+    wait_directed();
+    drain_all();
+    for (int l = 0; l < LANES; l++)
+      if (sb.words_accepted[l] != accepted_before[l] && l != 1)
+        sb.fail($sformatf("lane %0d took %0d words after BIST", l, sb.words_accepted[l]));
+
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 2, 8, paths_a);
+      configure_lane(l, paths_a, 0, 1);
+      sb.use_paths(l, paths_a, TRAFFIC_LINE, FRAMES_LONG);
+    end
+    wait_cycles(400);
+    sb.stop_traffic();
+    drain_all();
+    check_counters(0, 4);
+  endtask
+
+  // Six pushes in three cycles is exactly w + 3; further pushes of one word a cycle keep every
+  // window at the bound, so nothing may be lost.
+  task automatic run_overflow();
+    int p;
+
+    sb.spread_paths(0, 6, 20, paths_a);
+    configure_lane(0, paths_a, CONFIG_CRC16_PLAIN, 0);
+    for (int i = 0; i < 3; i++) begin
+      sb.send(0, paths_a[i], {FLAG, 8'h01, 8'h02, 8'h03});
+      sb.send_idle(0, 4);
+    end
+    for (int i = 3; i < 6; i++) begin
+      sb.send(0, paths_a[i], {FLAG, 8'h11, 8'h12, 8'h13});
+      sb.send(0, paths_a[i], {8'h14, 8'h15, 8'h16, 8'h17});
+      sb.send_idle(0, 4);
+    end
+    sb.send_idle(0, 12);
+    for (int i = 0; i < 3; i++)
+      sb.send(0, paths_a[i], {8'h04, 8'h05, FLAG, 8'h06});
+    for (int i = 3; i < 6; i++)
+      sb.send(0, paths_a[i], {8'h18, 8'h19, 8'h1A, 8'h1B});
+    sb.send_idle(0, 12);
+    wait_directed();
+    drain_all();
+    if (sb.overflows != 0)
+      sb.fail($sformatf("%0d overflows predicted inside the bound", sb.overflows));
+    check_counters(0, 4);
+
+    // aligned frame ends on eight paths: beyond the bound
+    sb.spread_paths(1, 8, 30, paths_b);
+    configure_lane(1, paths_b, CONFIG_CRC32_SCRAMBLED, 0);
+    foreach (paths_b[i]) begin
+      sb.send(1, paths_b[i], {FLAG, 8'h21, 8'h22, 8'h23});
+      sb.send(1, paths_b[i], {8'h24, 8'h25, 8'h26, 8'h27});
+      sb.send_idle(1, 3);
+    end
+    sb.send_idle(1, 12);
+    foreach (paths_b[i])
+      sb.send(1, paths_b[i], {8'h28, 8'h29, FLAG, 8'h2A});
+    sb.send_idle(1, 12);
+    foreach (paths_b[i]) begin
+      sb.send(1, paths_b[i], {8'h2B, 8'h2C, 8'h2D, 8'h2E});
+      sb.send_idle(1, 2);
+    end
+    foreach (paths_b[i]) begin
+      sb.send(1, paths_b[i], {FLAG, 8'h31, 8'h32, 8'h33});
+      sb.send(1, paths_b[i], {8'h34, FLAG, FLAG, FLAG});
+      sb.send_idle(1, 3);
+    end
+    wait_directed();
+    drain_all();
+    if (sb.count_overflow[1] == 0)
+      sb.fail("no overflow beyond the bound");
+    check_counters(1, 4);
+
+    // line rate with short frames on many paths, where overflows come and go
+    sb.spread_paths(2, 8, 40, paths_b);
+    configure_lane(2, paths_b, 0, 1);
+    sb.use_paths(2, paths_b, TRAFFIC_RANDOM, FRAMES_SHORT);
+    for (int k = 0; k < 6; k++)
+      sb.recent[2][k] = -1;
+    sb.random_idle_percent = 0;
+    wait_cycles(600);
+    sb.stop_traffic();
+    drain_all();
+    check_counters(2, 4);
+    foreach (paths_b[i])
+      check_context(2, paths_b[i]);
+    $display("overflows %0d", sb.overflows);
+  endtask
+
+  task automatic run_wake();
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 3, 12, paths_a);
+      configure_lane(l, paths_a, 0, 1);
+    end
+    drain_all();
+
+    // one word after a long idle on each lane gives a frame at once
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 3, 12, paths_a);
+      sb.send_idle(l, 150 + 17 * l);
+      sb.send(l, paths_a[0], {FLAG, 8'hC1, FLAG, FLAG});
+      sb.send_idle(l, 100);
+      sb.send(l, paths_a[1], {FLAG, 8'hC2, 8'hC3, 8'hC4});
+      sb.send_idle(l, 80 + 7 * l);
+      sb.send(l, paths_a[1], {8'hC5, 8'hC6, FLAG, FLAG});
+    end
+    wait_directed();
+    drain_all();
+    for (int l = 0; l < LANES; l++)
+      if (sb.words_out[l] != 3)
+        sb.fail($sformatf("lane %0d gave %0d words after idle, expected 3", l, sb.words_out[l]));
+
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 3, 12, paths_a);
+      sb.use_paths(l, paths_a, TRAFFIC_SPARSE, FRAMES_SHORT);
+      sb.sparse_wait[l] = 5 * l;
+    end
+    wait_cycles(2500);
+    sb.stop_traffic();
+    drain_all();
+  endtask
+
+  // Cases found by the design review, each placed word by word.
+  task automatic run_directed();
+    int p;
+    int q;
+
+    for (int l = 0; l < 4; l++) begin
+      sb.spread_paths(l, 6, 50, paths_a);
+      configure_lane(l, paths_a, (l == 1) ? CONFIG_CRC16_PLAIN : CONFIG_CRC32_SCRAMBLED, 0);
+    end
+    drain_all();
+
+    // one path on consecutive cycles with the descrambler on
+    sb.spread_paths(0, 6, 50, paths_a);
+    p = paths_a[0];
+    sb.frames[0] = FRAMES_RANDOM;
+    sb.send_frames(0, p, 60);
+    sb.send_idle(0, 10);
+
+    // start pending across words, on the next cycle and five cycles apart
+    sb.send(0, p, {8'h99, FLAG, 8'hAA, 8'hBB});
+    sb.send(0, p, {8'hCC, 8'hDD, 8'hEE, 8'hFF});
+    sb.send(0, p, {FLAG, FLAG, FLAG, FLAG});
+    q = paths_a[1];
+    sb.send(0, q, {8'h99, FLAG, 8'hAA, 8'hBB});
+    for (int i = 0; i < 4; i++)
+      sb.send(0, paths_a[2 + i], {FLAG, 8'h01, 8'h02, 8'h03});
+    sb.send(0, q, {8'hCC, 8'hDD, 8'hEE, 8'hFF});
+    sb.send(0, q, {FLAG, FLAG, FLAG, FLAG});
+    sb.send_idle(0, 10);
+
+    // every spacing from one to six cycles, five in particular
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      for (int round = 0; round < 12; round++) begin
+        for (int i = 0; i < spacing; i++) begin
+          while (sb.sources[0][paths_a[i]].bytes.size() < 4)
+            sb.fill_frames(0, paths_a[i]);
+          sb.send_slot(0, SLOT_RAW, paths_a[i], sb.sources[0][paths_a[i]].take_word());
+        end
+      end
+    end
+    sb.send_idle(0, 10);
+
+    // frames whose last byte ends an input word, and a four-byte frame ending where it completes
+    p = paths_a[1];
+    sb.spread_paths(1, 6, 50, paths_b);
+    q = paths_b[0];
+    sb.send(1, q, {8'hFF, 8'hFF, 8'hFF, FLAG});
+    sb.send(1, q, {8'h01, 8'h02, 8'h03, 8'h04});
+    sb.send(1, q, {FLAG, 8'h11, 8'h12, 8'h13});
+    sb.send(1, q, {8'h14, FLAG, 8'h21, 8'h22});
+    sb.send(1, q, {8'h23, 8'h24, 8'h25, 8'h26});
+    sb.send_idle(1, 3);
+    sb.send(1, q, {FLAG, FLAG, 8'h7D, 8'h5E});
+    sb.send(1, q, {8'h7D, 8'h5D, 8'h7D, FLAG});
+    sb.send(1, q, {FLAG, FLAG, FLAG, FLAG});
+    sb.send_idle(1, 10);
+
+    // eight-byte frames at one word a cycle give one output word per input word
+    sb.spread_paths(2, 6, 50, paths_a);
+    foreach (paths_a[i])
+      sb.sources[2][paths_a[i]].bytes = {};
+    sb.frames[2] = FRAMES_WORKLOAD;
+    for (int round = 0; round < 20; round++) begin
+      p = paths_a[round % 6];
+      sb.add_workload_frame(2, p);
+      for (int i = 0; i < 3; i++)
+        sb.send_slot(2, SLOT_RAW, p, sb.sources[2][p].take_word());
+    end
+    wait_directed();
+    drain_all();
+    if (sb.words_out[2] != 20 * 3 - 6)
+      sb.fail($sformatf("lane 2: %0d output words for 60 input words", sb.words_out[2]));
+
+    // configuration write, then a word of the path on the next cycle, in and out of a frame
+    sb.spread_paths(3, 6, 50, paths_a);
+    p = paths_a[5];
+    sb.use_paths(3, paths_a, TRAFFIC_WORKLOAD, FRAMES_WORKLOAD);
+    sb.hold_path[3] = p;
+    sb.send(3, p, {FLAG, 8'hD1, 8'hD2, 8'hD3});
+    sb.send(3, p, {8'hD4, 8'hD5, 8'hD6, 8'hD7});
+    wait_directed();
+    command_start(OP_PATH_WRITE, 3, p, CONFIG_CRC16_PLAIN, slverr);
+    wait_cycles(60);
+    sb.send_slot(3, SLOT_CONFIG, p, CONFIG_CRC16_PLAIN);
+    sb.send(3, p, {FLAG, 8'hE1, 8'hE2, 8'hE3});
+    sb.send(3, p, {8'hE4, 8'hE5, 8'hE6, 8'hE7});
+    wait_directed();
+    command_wait(status);
+    command_start(OP_PATH_WRITE, 3, p, CONFIG_CRC32_SCRAMBLED, slverr);
+    wait_cycles(60);
+    sb.send_slot(3, SLOT_CONFIG, p, CONFIG_CRC32_SCRAMBLED);
+    sb.send(3, p, {FLAG, 8'hF1, 8'hF2, 8'hF3});
+    sb.send(3, p, {8'hF4, 8'hF5, FLAG, 8'hF6});
+    wait_directed();
+    command_wait(status);
+    sb.stop_traffic();
+    drain_all();
+    check_context(3, p);
+    check_counters(3, 4);
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    sb = new();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    sb.random_state = sb.random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    void'(sb.random32());
+
+    sb.model_check();
+
+    // reset both sides; outputs are judged once the reset has acted
+    rst_n = 0;
+    apb_presetn = 0;
+    wait_cycles(12);
+    sb.check_enable = 1;
+    wait_cycles(12);
+    rst_n = 1;
+    @(negedge apb_pclk);
+    apb_presetn = 1;
+    wait_core_ready();
+    apb_expect(ADDR_ID, {16'h5052, 8'h00, 8'(LANES)}, 32'hFFFF_00FF, "ID");
+
+    case (test_name)
+      "workload": run_workload();
+      "full": run_full();
+      "partial": run_partial();
+      "idle": run_idle();
+      "random": run_random();
+      "commands": run_commands();
+      "resets": run_resets();
+      "bist": run_bist();
+      "overflow": run_overflow();
+      "wake": run_wake();
+      "directed": run_directed();
+      default: sb.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    sb.stop_traffic();
+    drain_all();
+    wait_cycles(20);
+    for (int l = 0; l < LANES; l++)
+      for (int bank = 0; bank < 2; bank++)
+        $display("SRAM_ENABLES lane %0d bank %s %0d (predicted from the ports: %0d reads, %0d writes)", l,
+                 bank ? "B" : "A", sb.sram_reads[l][bank] + sb.sram_writes[l][bank], sb.sram_reads[l][bank],
+                 sb.sram_writes[l][bank]);
+    for (int l = 0; l < LANES; l++)
+      $display("lane %0d: %0d words in, %0d accepted, %0d dropped, %0d out", l, sb.words_in[l], sb.words_accepted[l],
+               sb.words_dropped[l], sb.words_out[l]);
+    $display("FIGURE cycles %0d", cycle);
+    if (sb.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(60000.0);
+    $display("ERROR watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
