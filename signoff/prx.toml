@@ -1,4 +1,4 @@
-include = "signoff/prx.limits.toml"
+include = ["signoff/prx.limits.toml", "signoff/prx.bumps.toml"]
 design = "design.json"
 patience = 3
 
