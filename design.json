@@ -63,6 +63,7 @@
       "+test=partial",
       "+test=idle",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=commands",
       "+test=resets",
       "+test=bist",
