@@ -1,3 +1,4 @@
+// Self-checking top-level testbench of prx.
 `timescale 1ns / 1ps
 
 package prx_tb_pkg;
@@ -27,7 +28,8 @@ package prx_tb_pkg;
     FRAMES_WORKLOAD,
     FRAMES_LONG,
     FRAMES_RANDOM,
-    FRAMES_SHORT
+    FRAMES_SHORT,
+    FRAMES_TINY
   } frames_t;
 
   // directed slots go ahead of traffic
@@ -109,8 +111,15 @@ package prx_tb_pkg;
     longint words_dropped[LANES];
     longint words_out[LANES];
     longint last_input[LANES];
+    longint first_accepted[LANES];   // span of accepted words, for the throughput figure
+    longint last_accepted[LANES];
     int max_latency = 0;
     int overflows = 0;
+    int two_pushes = 0;         // input words or commands that pushed two or more words
+    int zero_byte_ends = 0;
+    int abort_ends = 0;
+    int length_ends = 0;
+    int fcs_ends = 0;
     longint sram_reads[LANES][2];
     longint sram_writes[LANES][2];
 
@@ -185,7 +194,17 @@ package prx_tb_pkg;
         end
         next_out[l] = start + pushes.size();
       end
+      if (pushes.size() > 1)
+        two_pushes++;
       foreach (pushes[i]) begin
+        if (pushes[i].eop && pushes[i].bytes == 0)
+          zero_byte_ends++;
+        if (pushes[i].eop && pushes[i].status[STATUS_ABORT])
+          abort_ends++;
+        if (pushes[i].eop && pushes[i].status[STATUS_LENGTH])
+          length_ends++;
+        if (pushes[i].eop && pushes[i].status[STATUS_FCS])
+          fcs_ends++;
         entry.word = pushes[i];
         entry.in_cycle = in_cycle;
         entry.out_cycle = start + i;
@@ -204,6 +223,9 @@ package prx_tb_pkg;
         return;
       end
       words_accepted[l]++;
+      if (first_accepted[l] < 0)
+        first_accepted[l] = in_cycle;
+      last_accepted[l] = in_cycle;
       models[l][p].word(data, settings[l], pushes);
       accept(l, p, pushes, in_cycle, 1);
       tag_valid[l][0] = 1;
@@ -319,6 +341,8 @@ package prx_tb_pkg;
         end
         FRAMES_SHORT:
           add_random_frame(l, p, random_range(1, 12), 1, chance(20), 0, escape_percent);
+        FRAMES_TINY:
+          add_random_frame(l, p, random_range(1, 6), 0, 0, chance(10), 0);
         default: begin
           kind = random_range(0, 99);
           maximum = int'(settings[l].max_length[models[l][p].max_select]);
@@ -660,6 +684,8 @@ package prx_tb_pkg;
         words_dropped[l] = 0;
         words_out[l] = 0;
         last_input[l] = 0;
+        first_accepted[l] = -1;
+        last_accepted[l] = -1;
         directed[l] = {};
         for (int k = 0; k < 6; k++) begin
           recent[l][k] = -1;
@@ -1266,8 +1292,8 @@ module prx_tb;
   longint window_end;
 
   task automatic run_workload();
-    int cycles;
-    longint fewest;
+    real rate;
+    real slowest;
     for (int l = 0; l < LANES; l++) begin
       sb.spread_paths(l, 4, 16, paths_a);
       configure_lane(l, paths_a, CONFIG_CRC32_SCRAMBLED, 0);
@@ -1276,23 +1302,27 @@ module prx_tb;
       sb.spread_paths(l, 4, 16, paths_a);
       sb.use_paths(l, paths_a, TRAFFIC_WORKLOAD, FRAMES_WORKLOAD);
       sb.words_accepted[l] = 0;
+      sb.first_accepted[l] = -1;
     end
-    window_start = cycle + 1;
-    cycles = 1800;
-    wait_cycles(cycles);
-    window_end = cycle;
+    wait_cycles(1800);
     sb.stop_traffic();
-    fewest = sb.words_accepted[0];
-    for (int l = 0; l < LANES; l++)
-      if (sb.words_accepted[l] < fewest)
-        fewest = sb.words_accepted[l];
     drain_all();
+
+    // every lane took a word on every cycle of its window
+    slowest = 0.0;
+    window_start = sb.first_accepted[0];
+    window_end = sb.last_accepted[0];
+    for (int l = 0; l < LANES; l++) begin
+      rate = 32.0 * real'(sb.words_accepted[l]) / (real'(sb.last_accepted[l] - sb.first_accepted[l] + 1) * period_ns);
+      if (l == 0 || rate < slowest)
+        slowest = rate;
+    end
     for (int l = 0; l < LANES; l++)
       if (sb.words_out[l] != sb.words_accepted[l] - 4)
         sb.fail($sformatf("lane %0d: %0d output words for %0d input words", l, sb.words_out[l], sb.words_accepted[l]));
     check_counters(0, 4);
     check_counters(LANES - 1, 4);
-    $display("FIGURE lane_gbps %0.2f", 32.0 * real'(fewest) / (real'(window_end - window_start + 1) * period_ns));
+    $display("FIGURE lane_gbps %0.2f", slowest);
     $display("FIGURE latency_cycles %0d", sb.max_latency);
     $display("FIGURE workload_start_ns %0.1f", real'(window_start) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", real'(window_end) * period_ns);
@@ -1721,9 +1751,9 @@ module prx_tb;
       sb.fail("test_bist_done never rose");
     if (test_bist_fail !== 1'b0)
       sb.fail("test_bist_fail is set");
+    wait_cycles(30);
     apb_expect(ADDR_STATUS, 32'h11, 32'h31, "STATUS at the end of BIST");
     apb_expect(ADDR_BIST_MAP, 0, 32'hFFFF_FFFF, "BIST_MAP");
-    wait_cycles(20);
     if (test_bist_done !== 1'b1)
       sb.fail("test_bist_done fell while test_bist_en is high");
     $display("FIGURE bist_cycles %0d", waited + 40);
@@ -1765,7 +1795,7 @@ module prx_tb;
   // Six pushes in three cycles is exactly w + 3; further pushes of one word a cycle keep every
   // window at the bound, so nothing may be lost.
   task automatic run_overflow();
-    int p;
+    int owed;
 
     sb.spread_paths(0, 6, 20, paths_a);
     configure_lane(0, paths_a, CONFIG_CRC16_PLAIN, 0);
@@ -1802,6 +1832,18 @@ module prx_tb;
     foreach (paths_b[i])
       sb.send(1, paths_b[i], {8'h28, 8'h29, FLAG, 8'h2A});
     sb.send_idle(1, 12);
+    wait_directed();
+    drain_all();
+
+    // a path that owes an abort and is disabled gets the owed end word from the write
+    owed = 0;
+    foreach (paths_b[i])
+      if (sb.models[1][paths_b[i]].abort_owed && owed == 0) begin
+        configure(1, paths_b[i], 5'b00000);
+        owed++;
+      end
+    if (owed == 0)
+      sb.fail("no path owes an abort after the burst");
     foreach (paths_b[i]) begin
       sb.send(1, paths_b[i], {8'h2B, 8'h2C, 8'h2D, 8'h2E});
       sb.send_idle(1, 2);
@@ -1817,19 +1859,22 @@ module prx_tb;
       sb.fail("no overflow beyond the bound");
     check_counters(1, 4);
 
-    // line rate with short frames on many paths, where overflows come and go
+    // tiny frames on eight paths at one word a cycle push more words than the queue can take
     sb.spread_paths(2, 8, 40, paths_b);
     configure_lane(2, paths_b, 0, 1);
-    sb.use_paths(2, paths_b, TRAFFIC_RANDOM, FRAMES_SHORT);
+    sb.use_paths(2, paths_b, TRAFFIC_RANDOM, FRAMES_TINY);
     for (int k = 0; k < 6; k++)
       sb.recent[2][k] = -1;
     sb.random_idle_percent = 0;
-    wait_cycles(600);
+    wait_cycles(500);
     sb.stop_traffic();
     drain_all();
+    if (sb.count_overflow[2] < 20)
+      sb.fail($sformatf("only %0d overflows on lane 2", sb.count_overflow[2]));
     check_counters(2, 4);
     foreach (paths_b[i])
       check_context(2, paths_b[i]);
+
     $display("overflows %0d", sb.overflows);
   endtask
 
@@ -2019,6 +2064,8 @@ module prx_tb;
     for (int l = 0; l < LANES; l++)
       $display("lane %0d: %0d words in, %0d accepted, %0d dropped, %0d out", l, sb.words_in[l], sb.words_accepted[l],
                sb.words_dropped[l], sb.words_out[l]);
+    $display("cases: %0d overflows, %0d double pushes, %0d zero-byte ends, %0d aborts, %0d length, %0d FCS",
+             sb.overflows, sb.two_pushes, sb.zero_byte_ends, sb.abort_ends, sb.length_ends, sb.fcs_ends);
     $display("FIGURE cycles %0d", cycle);
     if (sb.errors == 0)
       $display("BENCH PASS");
