@@ -127,6 +127,8 @@ package prx_tb_pkg;
     bit bist_on = 0;        // words dropped while BIST runs
     bit check_enable = 0;   // outputs are judged only once reset has acted
     longint grace_until = -1;
+    longint hold_check_after = 0;   // the pkt_ fields may change while a reset clears them
+    out_word_t last_seen[LANES];
 
     // COUNTS AND LIVE BANKS
     // The bench predicts the bank that each access uses from the live-bank rules, which gives the
@@ -697,6 +699,7 @@ package prx_tb_pkg;
           sram_writes[l][bank] = 0;
         end
         expected[l] = {};
+        last_seen[l] = '0;
         for (int p = 0; p < PATHS; p++)
           in_frame[l][p] = 0;
       end
@@ -784,7 +787,11 @@ package prx_tb_pkg;
         frame_check(l, got);
       end else if (valid !== 1'b0) begin
         fail($sformatf("lane %0d: pkt_valid is %b", l, valid));
+      end else if (cycle > hold_check_after && core_up && got !== last_seen[l]) begin
+        fail($sformatf("lane %0d: pkt_ fields changed while pkt_valid is low, %s after %s", l, word_text(got),
+                       word_text(last_seen[l])));
       end
+      last_seen[l] = got;
       if (grace_until < 0 && expected[l].size() > 0 && expected[l][0].timed && cycle > expected[l][0].out_cycle) begin
         fail($sformatf("lane %0d: missing word %s, due at cycle %0d", l, word_text(expected[l][0].word),
                        expected[l][0].out_cycle));
@@ -1265,11 +1272,13 @@ module prx_tb;
     sb.reset_scoreboard();
     wait_cycles(low_cycles);
     rst_n = 1;
+    sb.hold_check_after = cycle + 40;
   endtask
 
   task automatic wait_core_ready();
     logic [31:0] status;
     int polls;
+    wait_cycles(30);
     polls = 0;
     do begin
       apb_read(ADDR_STATUS, status);
