@@ -152,6 +152,8 @@ Ports
      - ``clk``
      - BIST finished; a read missed
 
+While ``pkt_valid`` is low, the other ``pkt_`` outputs of the lane hold the last word sent (zero after a core reset).
+
 Every port is registered inside the block. Outputs leave a flip-flop through buffers only. Inputs reach their first flip-flop through buffers only, except ``lane_valid``, which also enables the clock gate of the IN data registers.
 In the RTL the scan outputs are driven low; scan chains are stitched after placement.
 

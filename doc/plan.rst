@@ -118,7 +118,7 @@ Configuration commands
 
 A path is configured by an indirect command (see the interface notes). A configuration write sets the path's configuration and enable, clears the history, and puts the path in hunt with the CRC register at its start value and the length at zero.
 If the path was enabled and a word with ``pkt_sop`` has been sent for its frame in progress, the write first ends that frame with a zero-byte end word with abort status, so that the packet buffer never sees a frame without an end. That end word is counted as an abort.
-A context read returns the context without changing it.
+A context read returns the context as it finds it. If the path owes an abort (see Output queue), the read pushes that end word and clears the bit, as any command does, but the returned context still shows the bit set.
 
 Lane pipeline
 -------------
