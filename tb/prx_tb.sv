@@ -7,7 +7,7 @@ package prx_tb_pkg;
 
   localparam int LANES = 8;
 
-
+  // EXPECTED WORDS
   typedef struct packed {
     out_word_t word;
     longint in_cycle;
@@ -958,6 +958,10 @@ module prx_tb;
         sb.observe_lane(l, pkt_valid[l], got);
       end
       sb.end_observe();
+
+      // BIST outputs stay low outside BIST
+      if (sb.check_enable && sb.core_up && !sb.bist_on && (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0))
+        sb.fail($sformatf("test_bist_done %b, test_bist_fail %b outside BIST", test_bist_done, test_bist_fail));
     end
   end
   string test_name = "workload";
@@ -1055,7 +1059,8 @@ module prx_tb;
             bus_transfer(0, result_address(i), 0, 0, rdata, slverr);
             reply_result[32*i +: 32] = rdata;
           end
-        end else if (request.kind == REQUEST_COMMAND && request.op != OP_PATH_WRITE && request.op != OP_SETTING_WRITE) begin
+        end else if (request.kind == REQUEST_COMMAND && request.op != OP_PATH_WRITE
+                     && request.op != OP_SETTING_WRITE) begin
           bus_transfer(0, ADDR_RESULT0, 0, 0, rdata, slverr);
           reply_result[31:0] = rdata;
         end
@@ -1654,6 +1659,7 @@ module prx_tb;
       if (sb.words_out[l] != 0 && l >= LANES / 2)
         sb.fail($sformatf("lane %0d, idle before the reset, sent %0d words", l, sb.words_out[l]));
     check_settings(0);
+    check_counters(0, 4);
     check_counters(LANES - 1, 4);
 
     // again configured, then APB reset alone in mid-traffic with a command in flight
@@ -1920,7 +1926,7 @@ module prx_tb;
     drain_all();
   endtask
 
-  // Cases found by the design review, each placed word by word.
+  // Pipeline hazards, each placed word by word.
   task automatic run_directed();
     int p;
     int q;
