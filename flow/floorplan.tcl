@@ -51,8 +51,8 @@ proc tile_of_lane {lane} {
 # OUTLINE
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set tile_width [expr {ceil($core_width / $columns / $tile_x_grid) * $tile_x_grid}]
-set tile_height [expr {ceil($core_width * $aspect_ratio / $rows / $tile_y_grid) * $tile_y_grid}]
+set tile_width [expr {round($core_width / $columns / $tile_x_grid) * $tile_x_grid}]
+set tile_height [expr {round($core_width * $aspect_ratio / $rows / $tile_y_grid) * $tile_y_grid}]
 
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]

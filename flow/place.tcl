@@ -232,6 +232,13 @@ global_placement -timing_driven -incremental -density $place_density
 # REPAIR
 estimate_parasitics -placement
 repair_design
+estimate_parasitics -placement
+report_worst_slack -max > $results/reports/place_repair_design.txt
+report_tns >> $results/reports/place_repair_design.txt
+
+# Setup repair with ideal clocks, so that long wires across the die are buffered
+# for time and not only for slew before the tree is built
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -242,7 +249,8 @@ report_design_area
 report_cell_usage > $results/reports/place_cells.txt
 report_worst_slack -max > $results/reports/place_timing.txt
 report_tns >> $results/reports/place_timing.txt
-report_checks -path_delay max -group_path_count 5 -format full -fields {fanout cap slew} \
+report_checks -path_delay max -group_path_count 20 -format end >> $results/reports/place_timing.txt
+report_checks -path_delay max -group_path_count 3 -format full -fields {fanout cap slew} \
   >> $results/reports/place_timing.txt
 # LANE TILES
 source $results/tiles.tcl
