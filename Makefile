@@ -20,7 +20,7 @@ synth: $(NETLIST)
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 scan: $(BUILD)/3_scan_swap.odb
-place: $(BUILD)/4_place.odb $(BUILD)/4_place.png
+place: $(BUILD)/4_place.odb $(BUILD)/4_place.png $(BUILD)/reports/scan_trace.txt
 
 # INPUT HASHES
 # A stage's .inputs file holds the hashes of its inputs and settings, and is
@@ -37,6 +37,7 @@ $(eval $(call inputs,1_floorplan,$(NETLIST) $(SDC) $(FLOW_COMMON) flow/floorplan
 $(eval $(call inputs,2_pdn,$(BUILD)/1_floorplan.odb $(SDC) $(FLOW_COMMON) flow/pdn.tcl,THREADS=$(THREADS)))
 $(eval $(call inputs,3_scan_swap,$(BUILD)/2_pdn.odb $(SDC) $(FLOW_COMMON) flow/scan_swap.tcl,THREADS=$(THREADS)))
 $(eval $(call inputs,4_place,$(BUILD)/3_scan_swap.odb $(SDC) $(FLOW_COMMON) flow/place.tcl,LANES=$(LANES) THREADS=$(THREADS)))
+$(eval $(call inputs,trace_scan,$(BUILD)/4_place.odb $(FLOW_COMMON) flow/trace_scan.tcl,LANES=$(LANES)))
 $(eval $(call inputs,picture,$(BUILD)/4_place.def flow/picture.tcl flow/settings.tcl,))
 
 # STAGES
@@ -56,6 +57,9 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs
 	$(call LAYOUT,place)
 
 $(BUILD)/4_place.def: $(BUILD)/4_place.odb
+
+$(BUILD)/reports/scan_trace.txt: $(BUILD)/trace_scan.inputs
+	STAGE=4_place $(call LAYOUT,trace_scan)
 
 $(BUILD)/4_place.png: $(BUILD)/picture.inputs
 	DEF=$(BUILD)/4_place.def IMAGE=$@ $(PICTURE)
