@@ -1448,6 +1448,9 @@ module prx_tb;
     apb_transfer(0, 12'h7F0, 0, 0, rdata, slverr);
     if (!slverr || rdata !== 0)
       sb.fail($sformatf("unmapped read gave %08h, PSLVERR %0d", rdata, slverr));
+    apb_transfer(1, 12'h00C, 32'hFFFF_FFFF, 4'hF, rdata, slverr);
+    if (!slverr)
+      sb.fail("unmapped write did not end with PSLVERR");
     apb_transfer(1, ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, rdata, slverr);
     if (slverr)
       sb.fail("write to STATUS ended with PSLVERR");
@@ -1674,8 +1677,11 @@ module prx_tb;
     command_start(OP_PATH_READ, 5, paths_a[1], 0, slverr);
     @(negedge apb_pclk);
     apb_presetn = 0;
-    repeat (3)
+    repeat (3) begin
       @(negedge apb_pclk);
+      if (apb_pready !== 1'b0)
+        sb.fail("apb_pready high during APB reset");
+    end
     apb_presetn = 1;
     apb_transfer(0, ADDR_ID, 0, 0, rdata, slverr);
     if (slverr || rdata[31:16] !== 16'h5052)
