@@ -117,14 +117,50 @@ proc serpentine {entries} {
   }
   return $ordered
 }
+# SYNCHRONIZERS
+# A synchronizer's first stage shifts straight into its own second stage, so
+# that it neither ends a chain nor feeds a flop of other logic in shift.
+proc base_name {inst} {
+  regsub {\$[^.]*$} [$inst getName] "" base
+  return $base
+}
+proc pair_stages {entries} {
+  foreach entry $entries {
+    set by_name([base_name [lindex $entry 0]]) $entry
+  }
+  array set second_of {}
+  array set is_second {}
+  foreach entry $entries {
+    set base [base_name [lindex $entry 0]]
+    if {[regexp {^(.*)\.stage(\\?\[\d+\\?\])?$} $base -> prefix index]
+        && [info exists by_name($prefix.q$index)]} {
+      set second_of($base) $by_name($prefix.q$index)
+      set is_second($prefix.q$index) 1
+    }
+  }
+  set paired {}
+  foreach entry $entries {
+    set base [base_name [lindex $entry 0]]
+    if {[info exists is_second($base)]} continue
+    lappend paired $entry
+    if {[info exists second_of($base)]} {
+      lappend paired $second_of($base)
+    }
+  }
+  return $paired
+}
+
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set ordered [serpentine $members([expr {2 * $lane}])]
+  set ordered [pair_stages [serpentine $members([expr {2 * $lane}])]]
   set half [expr {[llength $ordered] / 2}]
+  if {[regexp {\.stage(\\?\[\d+\\?\])?$} [base_name [lindex $ordered $half-1 0]]]} {
+    incr half
+  }
   set members([expr {2 * $lane}]) [lrange $ordered 0 [expr {$half - 1}]]
   set members([expr {2 * $lane + 1}]) [lrange $ordered $half end]
 }
 foreach chain [list $shared_chain $apb_chain] {
-  set members($chain) [serpentine $members($chain)]
+  set members($chain) [pair_stages [serpentine $members($chain)]]
 }
 
 # STITCH
@@ -193,7 +229,8 @@ for {set chain 0} {$chain < 2 * $lanes + 2} {incr chain} {
 
   set last_safe ""
   for {set index [expr {[llength $entries] - 1}]} {$index >= 0} {incr index -1} {
-    if {[fanin_is_local [lindex $entries $index 0] $domain]} {
+    set inst [lindex $entries $index 0]
+    if {![regexp {\.(stage|q)(\\?\[\d+\\?\])?$} [base_name $inst]] && [fanin_is_local $inst $domain]} {
       set last_safe $index
       break
     }

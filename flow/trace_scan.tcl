@@ -16,7 +16,7 @@ proc follow_link {net depth inverted} {
       return [list flop [$iterm getInst] $inverted]
     }
   }
-  if {$depth >= 8} {
+  if {$depth >= 32} {
     return ""
   }
   foreach iterm [$net getITerms] {
