@@ -35,13 +35,13 @@ step() {
 }
 
 # SOURCES
-step signoff-sources signoff run signoff/prx.toml --only lock,design,bench
+step signoff-sources signoff run signoff/prx.toml -j "$THREADS" --only lock,design,bench,mutants
 
 # LAYOUT AT FULL SIZE
 step flow make place
 
 # CONSTRAINTS ON THE PLACED DESIGN
-step signoff-early signoff run signoff/prx.toml --early "$placed_def"
+step signoff-early signoff run signoff/prx.toml -j "$THREADS" --early "$placed_def"
 
 # EQUIVALENCE OF THE PLACED NETLIST
 step equivalence bash tools/equivalence.sh "$placed_netlist"
