@@ -4,7 +4,7 @@
 set -eu -o pipefail
 
 netlist=$(realpath "$1")
-stages=$(realpath "${2:-build/prx/synth/stages}")
+stages=$(realpath -m "${2:-build/prx/synth/stages}")
 root=$(pwd)
 
 # eqcheck refuses paths through links, and build/ may be one.
@@ -48,15 +48,22 @@ head = re.sub(r",\s*test_scan_out\b", "", text[:head_end])
 body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s*)?test_scan_out\s*;", r"wire \1test_scan_out;", text[head_end:])
 open(sys.argv[2], "w").write(head + body)
 PY
-cp -r "$stages" "$work/design/stages"
+hints=""
+if [ -d "$stages" ]; then
+    cp -r "$stages" "$work/design/stages"
+    hints="hints: ['design/stages']"
+fi
 
 # JOB
 cd "$work"
 {
-    echo "input_paths: [['design/ref.v', 'design/ref.v.boxes'], ['design/net.v', 'design/ref.v.boxes']]"
+    echo "input_paths:"
+    echo "  - ['design/ref.v', 'design/ref.v.boxes']"
+    echo "  - ['design/net.v', 'design/ref.v.boxes']"
     echo "verilog_design1_top: 'prx'"
     echo "verilog_design2_top: 'prx'"
     printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')"
     cat "$root/tools/equivalence.yaml"
+    [ -z "$hints" ] || echo "$hints"
 } >job.yaml
 eqcheck --config job.yaml
