@@ -2,10 +2,14 @@ include = ["signoff/prx.limits.toml", "signoff/prx.bumps.toml"]
 design = "design.json"
 patience = 3
 
+# Layout stage that the layout and logic checks read; -D layout=4_place before routing
+[vars]
+layout = "final"
+
 [files]
 synth = "build/prx/synth/prx.v"
-def = "build/prx/final.def"
-gds = "build/prx/final.gds"
+def = "build/prx/$layout.def"
+gds = "build/prx/$layout.gds"
 
 # MODES
 
