@@ -16,4 +16,7 @@ LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(BUI
 
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > /dev/null 2>&1
 
-TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(PICTURE_TOOL) -version
+# $(call SHRINK,file) cuts a picture to a size that can be kept in the repository
+SHRINK = convert $(1) -resize 60% -colors 32 PNG8:$(1)
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(PICTURE_TOOL) -version; convert -version | head -1
