@@ -38,7 +38,7 @@ $(eval $(call inputs,2_pdn,$(BUILD)/1_floorplan.odb $(SDC) $(FLOW_COMMON) flow/p
 $(eval $(call inputs,3_scan_swap,$(BUILD)/2_pdn.odb $(SDC) $(FLOW_COMMON) flow/scan_swap.tcl,THREADS=$(THREADS)))
 $(eval $(call inputs,4_place,$(BUILD)/3_scan_swap.odb $(SDC) $(FLOW_COMMON) flow/place.tcl,LANES=$(LANES) THREADS=$(THREADS)))
 $(eval $(call inputs,trace_scan,$(BUILD)/4_place.odb $(FLOW_COMMON) flow/trace_scan.tcl,LANES=$(LANES)))
-$(eval $(call inputs,picture,$(BUILD)/4_place.def flow/picture.tcl flow/settings.tcl,))
+$(eval $(call inputs,picture,$(BUILD)/4_place.def flow/picture.tcl flow/settings.tcl tools/tools.mk,))
 
 # STAGES
 $(NETLIST): $(BUILD)/synth.inputs
@@ -63,6 +63,7 @@ $(BUILD)/reports/scan_trace.txt: $(BUILD)/trace_scan.inputs
 
 $(BUILD)/4_place.png: $(BUILD)/picture.inputs
 	DEF=$(BUILD)/4_place.def IMAGE=$@ $(PICTURE)
+	$(call SHRINK,$@)
 
 ci:
 	bash scripts/ci.sh
