@@ -56,7 +56,7 @@ module prx #(
   logic cmd_write;
   logic [7:0] cmd_path;
   logic [4:0] cmd_wdata;
-  logic [LANES-1:0] cmd_taken;
+  logic [LANES-1:0] cmd_accept;
   logic [LANES-1:0] cmd_done;
   logic [128*LANES-1:0] cmd_result;
   logic [LANES-1:0] setting_write;
@@ -115,7 +115,7 @@ module prx #(
     .cmd_write(cmd_write),
     .cmd_path(cmd_path),
     .cmd_wdata(cmd_wdata),
-    .cmd_taken(cmd_taken),
+    .cmd_accept(cmd_accept),
     .cmd_done(cmd_done),
     .cmd_result(cmd_result),
     .setting_write(setting_write),
@@ -172,7 +172,7 @@ module prx #(
       .cmd_write(cmd_write),
       .cmd_path(cmd_path),
       .cmd_wdata(cmd_wdata),
-      .cmd_taken(cmd_taken[l]),
+      .cmd_accept(cmd_accept[l]),
       .cmd_done(cmd_done[l]),
       .cmd_result(cmd_result[128*l +: 128]),
       .setting_write(setting_write[l]),

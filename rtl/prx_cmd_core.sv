@@ -28,7 +28,7 @@ module prx_cmd_core #(
   output logic                 cmd_write,
   output logic [7:0]           cmd_path,
   output logic [4:0]           cmd_wdata,
-  input  logic [LANES-1:0]     cmd_taken,
+  input  logic [LANES-1:0]     cmd_accept,
   input  logic [LANES-1:0]     cmd_done,
   input  logic [128*LANES-1:0] cmd_result,
   output logic [LANES-1:0]     setting_write,
@@ -59,15 +59,13 @@ module prx_cmd_core #(
   logic link_clear;
   logic accept;
   logic drop;
-  logic offer;
-  logic setting_pulse;
+  logic offering;
 
   logic [2:0] op;
   logic [3:0] lane;
   logic [7:0] index;
-  logic [13:0] value;
   logic bad;
-  logic lane_taken;
+  logic lane_accept;
   logic lane_done;
   logic [127:0] lane_result;
   logic [13:0] lane_setting;
@@ -137,25 +135,26 @@ module prx_cmd_core #(
   end
 
   // COMMAND COPY
+  // The copy and the lane-facing fields are data, qualified by the state and
+  // by cmd_valid or setting_write, so they have no reset. The lane fields are
+  // separate registers to keep the far fan-out off the local decode.
   prx_clock_gate u_copy_gate (
     .clk(clk),
-    .enable(accept || rst),
+    .enable(accept),
     .test_enable(test_scan_en),
     .gated_clk(copy_clk)
   );
 
   always_ff @(posedge copy_clk) begin
-    if (rst) begin
-      op <= 3'd0;
-      lane <= 4'd0;
-      index <= 8'd0;
-      value <= 14'd0;
-    end else begin
-      op <= command_op;
-      lane <= command_target[11:8];
-      index <= command_target[7:0];
-      value <= command_wdata;
-    end
+    op <= command_op;
+    lane <= command_target[11:8];
+    index <= command_target[7:0];
+    cmd_write <= command_op == OP_PATH_WRITE;
+    cmd_path <= command_target[7:0];
+    cmd_wdata <= command_wdata[4:0];
+    setting_index <= command_target[2:0];
+    setting_value <= command_wdata;
+    counter_index <= command_target[2:0];
   end
 
   always_comb begin
@@ -179,14 +178,14 @@ module prx_cmd_core #(
 
   // LANE SELECT
   always_comb begin
-    lane_taken = 1'b0;
+    lane_accept = 1'b0;
     lane_done = 1'b0;
     lane_result = 128'd0;
     lane_setting = 14'd0;
     lane_counter = 32'd0;
     for (int l = 0; l < LANES; l++) begin
       if (32'(lane) == l) begin
-        lane_taken = cmd_taken[l];
+        lane_accept = cmd_accept[l];
         lane_done = cmd_done[l];
         lane_result = cmd_result[128*l +: 128];
         lane_setting = setting_readback[14*l +: 14];
@@ -199,13 +198,16 @@ module prx_cmd_core #(
   // The lane's clock is requested first and the lane is touched only from the
   // fourth cycle on, when every lane edge passes, so setting pulses and
   // readbacks need no wake term inside the lane.
+  assign offering = |cmd_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       wake_count <= 3'd0;
-      offer <= 1'b0;
-      setting_pulse <= 1'b0;
+      cmd_valid <= '0;
+      setting_write <= '0;
     end else begin
+      setting_write <= '0;
       case (state)
         IDLE: begin
           if (accept) begin
@@ -219,18 +221,24 @@ module prx_cmd_core #(
           if (wake_count == WAKE_LAST) begin
             if (bad || op == OP_SETTING_WRITE || op == OP_SETTING_READ || op == OP_COUNTER_READ) begin
               state <= FINISH;
-              setting_pulse <= !bad && op == OP_SETTING_WRITE;
+              for (int l = 0; l < LANES; l++) begin
+                setting_write[l] <= !bad && op == OP_SETTING_WRITE && 32'(lane) == l;
+              end
             end else begin
               state <= OFFER;
-              offer <= 1'b1;
             end
           end
         end
 
+        // A new offer waits for the lane to drop its accept of the last one.
         OFFER: begin
-          if (lane_taken) begin
+          if (!offering && !lane_accept) begin
+            for (int l = 0; l < LANES; l++) begin
+              cmd_valid[l] <= 32'(lane) == l;
+            end
+          end else if (offering && lane_accept) begin
             state <= WAIT;
-            offer <= 1'b0;
+            cmd_valid <= '0;
           end
         end
 
@@ -246,7 +254,6 @@ module prx_cmd_core #(
 
         default: begin
           state <= IDLE;
-          setting_pulse <= 1'b0;
         end
       endcase
     end
@@ -286,21 +293,12 @@ module prx_cmd_core #(
     command_error <= error_next;
   end
 
-  // LANE PORTS
+  // LANE REQUESTS
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_request[l] = state != IDLE && !bad && 32'(lane) == l;
-      cmd_valid[l] = offer && 32'(lane) == l;
-      setting_write[l] = setting_pulse && 32'(lane) == l;
     end
   end
-
-  assign cmd_write = op == OP_PATH_WRITE;
-  assign cmd_path = index;
-  assign cmd_wdata = value[4:0];
-  assign setting_index = index[2:0];
-  assign setting_value = value;
-  assign counter_index = index[2:0];
 
   assign wake = link_clear || state != IDLE || request_sync != request_seen;
 
