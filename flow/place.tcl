@@ -5,6 +5,108 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set lanes $::env(LANES)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+source $results/tiles.tcl
+
+# LANE OWNERS
+# Only registers and clock gates keep their names. Every other cell joins the owner
+# that all its named neighbours share, found wave by wave outward from the named cells.
+# Nets of high fanout (clock, reset, enables) would join everything and are not followed.
+proc owner_of_name {name} {
+  if {[regexp {^gen_lane\\?\[(\d+)\\?\]\.u_lane\.} $name -> lane]} {
+    return $lane
+  }
+  if {[string match "u_shared*" $name] || [regexp {^gen_lane\\?\[\d+\\?\]\.(u_lane_gate|lane_gate_enable)} $name]} {
+    return shared
+  }
+  return ""
+}
+proc local_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $::owner_fanout} continue
+    lappend nets $net
+  }
+  return $nets
+}
+proc free_cell {inst} {
+  expr {![[$inst getMaster] isBlock] && ![$inst isFixed]}
+}
+
+array set owner {}
+set wave {}
+foreach inst [$block getInsts] {
+  set name [owner_of_name [$inst getName]]
+  if {$name ne "" && [free_cell $inst]} {
+    set owner($inst) $name
+    lappend wave $inst
+  }
+}
+while {[llength $wave]} {
+  array unset candidate
+  foreach inst $wave {
+    foreach net [local_nets $inst] {
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {![info exists owner($other)] && [free_cell $other]} {
+          set candidate($other) 1
+        }
+      }
+    }
+  }
+  set found {}
+  foreach inst [array names candidate] {
+    set seen {}
+    foreach net [local_nets $inst] {
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {[info exists owner($other)]} {
+          lappend seen $owner($other)
+        }
+      }
+    }
+    set seen [lsort -unique $seen]
+    if {[llength $seen] == 1} {
+      lappend found $inst $seen
+    }
+  }
+  set wave {}
+  foreach {inst name} $found {
+    set owner($inst) $name
+    lappend wave $inst
+  }
+}
+
+# LANE REGIONS
+# Each lane's cells stay in its own tile, less a channel along the tile's edges that
+# is left to the clock trunks and to the buffers of the tree and of repair.
+proc to_dbu {value} {
+  expr {round($value * $::dbu)}
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set tile [expr {$lane + 1}]
+  set x [expr {$core_margin + ($tile % $tile_columns) * $tile_width}]
+  set y [expr {$core_margin + ($tile / $tile_columns) * $tile_height}]
+  set region [odb::dbRegion_create $block lane_$lane]
+  odb::dbBox_create $region [to_dbu [expr {$x + $lane_channel}]] [to_dbu [expr {$y + $lane_channel}]] \
+    [to_dbu [expr {$x + $tile_width - $lane_channel}]] [to_dbu [expr {$y + $tile_height - $lane_channel}]]
+  set lane_group($lane) [odb::dbGroup_create $region lane_$lane]
+}
+array set owned {}
+foreach inst [array names owner] {
+  set name $owner($inst)
+  incr owned($name)
+  if {$name ne "shared" && [$inst getGroup] eq "NULL"} {
+    $lane_group($name) addInst $inst
+  }
+}
+set owners_report [open $results/reports/lane_owners.txt w]
+puts $owners_report "owner   cells"
+foreach name [lsort -dictionary [array names owned]] {
+  puts $owners_report [format "%-6s %6d" $name $owned($name)]
+}
+puts $owners_report [format "%-6s %6d" none [expr {[llength [$block getInsts]] - [array size owner]}]]
+close $owners_report
 
 # FIRST PLACEMENT
 global_placement -density $place_density
@@ -266,6 +368,20 @@ global_connect
 # SECOND PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 
+# RELEASE REGIONS
+# The regions have placed the lanes and the shared logic. Repair gives a new buffer its
+# driver's group, so a buffer for a net that leaves a tile stayed in the tile and drove
+# the rest of the die on its own; from here on every cell may go where it is needed.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -290,7 +406,6 @@ report_checks -path_delay max -group_path_count 20 -format end >> $results/repor
 report_checks -path_delay max -group_path_count 3 -format full -fields {fanout cap slew} \
   >> $results/reports/place_timing.txt
 # LANE TILES
-source $results/tiles.tcl
 array set inside {}
 array set total {}
 foreach inst [$block getInsts] {

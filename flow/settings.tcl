@@ -6,17 +6,22 @@ set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 set macro_lefs [list $platform/lef/fakeram_256x128.lef]
 
-# Slow corner only until hold is repaired after the tree
+# Slow corner only until the tree is built; hold is then repaired at the fast one
 set corner SS
-set liberty_files {}
-foreach vt {RVT LVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                 OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
-                 SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+proc corner_libraries {corner} {
+  set lib_folder $::platform/lib/NLDM
+  set files {}
+  foreach vt {RVT LVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                   SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      lappend files $lib_folder/asap7sc7p5t_[format $group $vt $corner]
+    }
   }
+  # The SRAM has one view, read at every corner
+  lappend files $lib_folder/fakeram_256x128.lib
 }
-lappend liberty_files $platform/lib/NLDM/fakeram_256x128.lib
+set liberty_files [corner_libraries $corner]
 
 set rc_file $platform/setRC.tcl
 set tracks_file $platform/openRoad/make_tracks.tcl
@@ -39,7 +44,9 @@ set io_layer_south M5
 # PDN
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# At offset 0.3 one M5 strap ended 0.04 um over the M4 pin ends of the banks at the
+# west edge, too little for a via; at 0.2 every strap lies clear of the pin ends or on them.
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.2}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.192 pitch 10.8 offset 2.0}
 set bump_pitch 50.0
@@ -56,5 +63,7 @@ set scan_stripe 8.64                 ;# height of one serpentine pass
 
 # PLACE
 set place_density 0.70
+set lane_channel 2.16                ;# free strip inside each tile edge
+set owner_fanout 24                  ;# nets above this join no cell to a lane
 set min_routing_layer M2
 set max_routing_layer M7
