@@ -280,6 +280,7 @@ package prx_model_pkg;
     endfunction
 
     // COMMANDS
+    // An abort end word of the write that finds no room is owed again.
     function automatic void configure(input logic [4:0] wdata, output out_word_t pushes[$]);
       pushes = {};
       owed_before = 0;
@@ -290,6 +291,7 @@ package prx_model_pkg;
         else if (!hunt && !start_pending)
           pushes.push_back(make_word(path, 32'h0, 0, 0, 1, 3'b010));
       end
+      sop_sent_before = (pushes.size() > 0);
       crc32 = wdata[0];
       descramble = wdata[1];
       max_select = wdata[3:2];
@@ -302,6 +304,17 @@ package prx_model_pkg;
       escape = 0;
       start_pending = 0;
       abort_owed = 0;
+    endfunction
+
+    // A context read pushes the owed end word, and the context it returns is taken before.
+    function automatic void read(output out_word_t pushes[$]);
+      pushes = {};
+      owed_before = abort_owed;
+      sop_sent_before = !hunt && !start_pending;
+      if (abort_owed) begin
+        pushes.push_back(make_word(path, 32'h0, 0, 0, 1, 3'b010));
+        abort_owed = 0;
+      end
     endfunction
 
     function automatic context_t context_value();

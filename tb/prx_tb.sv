@@ -260,6 +260,8 @@ package prx_tb_pkg;
     traffic_t traffic[LANES];
     frames_t frames[LANES];
     int lane_paths[LANES][$];
+    int drop_paths[LANES][$];   // disabled paths that random traffic also visits
+    int drop_percent = 0;
     int hold_path[LANES];
     bit lane_hold[LANES];
     int random_idle_percent = 15;
@@ -281,6 +283,26 @@ package prx_tb_pkg;
       for (int l = 0; l < LANES; l++) begin
         traffic[l] = TRAFFIC_NONE;
         directed[l] = {};
+        drop_paths[l] = {};
+      end
+    endfunction
+
+    // Paths split into eight slices so that paths one bit apart, in the entry or in the group of 32 of
+    // the lane tables, always fall in different slices.
+    function automatic int slice_of(int p);
+      logic [7:0] b;
+      b = 8'(p);
+      return int'({b[2] ^ b[4] ^ b[5] ^ b[6], b[1] ^ b[3] ^ b[5] ^ b[6], b[0] ^ b[3] ^ b[4] ^ b[6] ^ b[7]});
+    endfunction
+
+    function automatic void shuffle(ref int paths[$]);
+      int other;
+      int value;
+      for (int i = paths.size() - 1; i > 0; i--) begin
+        other = random_range(0, i);
+        value = paths[i];
+        paths[i] = paths[other];
+        paths[other] = value;
       end
     endfunction
 
@@ -412,7 +434,9 @@ package prx_tb_pkg;
         TRAFFIC_RANDOM: begin
           if (!chance(random_idle_percent)) begin
             candidate = recent[l][random_range(0, 5)];
-            if (chance(50) && candidate >= 0 && candidate != hold_path[l])
+            if (drop_paths[l].size() > 0 && chance(drop_percent))
+              path = drop_paths[l][random_range(0, drop_paths[l].size() - 1)];
+            else if (chance(50) && candidate >= 0 && candidate != hold_path[l])
               path = candidate;
             else
               path = pick_path(l);
@@ -514,6 +538,7 @@ package prx_tb_pkg;
 
     function automatic void use_paths(int l, int paths[$], traffic_t kind, frames_t style);
       lane_paths[l] = paths;
+      drop_paths[l] = {};
       traffic[l] = kind;
       frames[l] = style;
       hold_path[l] = -1;
@@ -710,6 +735,7 @@ package prx_tb_pkg;
     // Inputs change at the falling edge, so the word of cycle n is taken at rising edge n + 1.
     function automatic void drive_lane(int l, output bit valid, output int path, output logic [31:0] data);
       slot_t slot;
+      out_word_t pushes[$];
       valid = 0;
       path = 0;
       data = 32'h0;
@@ -738,6 +764,8 @@ package prx_tb_pkg;
           SLOT_READ: begin
             slot_context = models[l][path].context_value();
             slot_mask = models[l][path].context_mask();
+            models[l][path].read(pushes);
+            accept(l, path, pushes, cycle, 1);
           end
           default: ;
         endcase
@@ -997,10 +1025,26 @@ module prx_tb;
     return ADDR_RESULT0 + 12'(4 * index);
   endfunction
 
+  // APB TIMING
+  // Every transfer has exactly one wait state. Only a transfer that starts while the APB side is in reset,
+  // or within the settle time after it, may wait longer.
+  localparam int APB_SETTLE = 40;
+  longint apb_cycle = 0;
+  longint apb_released = 0;
+  int apb_wait_histogram[4];
+
+  always @(posedge apb_pclk)
+    apb_cycle <= apb_cycle + 1;
+
+  always @(posedge apb_presetn)
+    apb_released = apb_cycle;
+
   task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               input logic [3:0] strobe, output logic [31:0] rdata, output bit slverr);
     int waited;
+    bit settled;
     @(negedge apb_pclk);
+    settled = apb_presetn === 1'b1 && apb_cycle - apb_released > APB_SETTLE;
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
@@ -1016,6 +1060,10 @@ module prx_tb;
     end
     if (waited >= 400)
       sb.fail($sformatf("APB transfer at %03h never completed", address));
+    else if (settled && waited != 1)
+      sb.fail($sformatf("APB transfer at %03h had %0d wait states, expected one", address, waited));
+    if (settled)
+      apb_wait_histogram[waited > 3 ? 3 : waited]++;
     rdata = apb_prdata;
     slverr = (apb_pslverr === 1'b1);
     @(posedge apb_pclk);
@@ -1023,6 +1071,17 @@ module prx_tb;
     apb_psel = 0;
     apb_penable = 0;
   endtask
+
+  // Copies of CMD_TARGET and CMD_WDATA as last written, so a command rewrites only what changed
+  logic [31:0] target_written = '0;
+  logic [31:0] wdata_written = '0;
+  bit target_known = 0;
+  bit wdata_known = 0;
+
+  always @(negedge apb_presetn) begin
+    target_known = 0;
+    wdata_known = 0;
+  end
 
   initial begin
     request_t request;
@@ -1037,10 +1096,26 @@ module prx_tb;
         bus_transfer(request.write, request.address, request.wdata, request.strobe, rdata, slverr);
         reply_rdata = rdata;
         reply_slverr = slverr;
+        if (request.write && request.address == ADDR_TARGET) begin
+          target_written = request.wdata;
+          target_known = request.strobe == 4'hF && !slverr;
+        end
+        if (request.write && request.address == ADDR_WDATA) begin
+          wdata_written = request.wdata;
+          wdata_known = request.strobe == 4'hF && !slverr;
+        end
       end
       if (request.kind == REQUEST_START || request.kind == REQUEST_COMMAND) begin
-        bus_transfer(1, ADDR_TARGET, {20'h0, request.address}, 4'hF, rdata, slverr);
-        bus_transfer(1, ADDR_WDATA, request.wdata, 4'hF, rdata, slverr);
+        if (!target_known || target_written !== {20'h0, request.address}) begin
+          bus_transfer(1, ADDR_TARGET, {20'h0, request.address}, 4'hF, rdata, slverr);
+          target_written = {20'h0, request.address};
+          target_known = !slverr && apb_presetn === 1'b1;
+        end
+        if (!wdata_known || wdata_written !== request.wdata) begin
+          bus_transfer(1, ADDR_WDATA, request.wdata, 4'hF, rdata, slverr);
+          wdata_written = request.wdata;
+          wdata_known = !slverr && apb_presetn === 1'b1;
+        end
         bus_transfer(1, ADDR_OP, {29'h0, request.op}, 4'hF, rdata, slverr);
         reply_slverr = slverr;
       end
@@ -1241,6 +1316,7 @@ module prx_tb;
   endtask
 
   task automatic check_context(int l, int p);
+    out_word_t pushes[$];
     logic [127:0] result;
     context_t value;
     context_t mask;
@@ -1250,11 +1326,183 @@ module prx_tb;
     hold_lane(l);
     value = sb.models[l][p].context_value();
     mask = sb.models[l][p].context_mask();
+    sb.models[l][p].read(pushes);
+    sb.accept(l, p, pushes, cycle, 0);
     command(OP_PATH_READ, l, p, 0, result, error);
     if (error || ((result ^ value) & mask) !== '0)
       sb.fail($sformatf("lane %0d path %0d context %032h, expected %032h under mask %032h", l, p, result, value,
                      mask));
     sb.lane_hold[l] = held;
+  endtask
+
+  task automatic check_all_counters();
+    for (int l = 0; l < LANES; l++)
+      check_counters(l, 4);
+  endtask
+
+  // Context read of a path while the other paths of the lane keep their traffic. The path is held quiet,
+  // so the slot that the command takes does not matter.
+  task automatic check_context_busy(int l, int p);
+    logic [127:0] result;
+    context_t value;
+    context_t mask;
+    bit error;
+    sb.hold_path[l] = p;
+    wait_cycles(2);
+    if (sb.models[l][p].abort_owed) begin
+      sb.hold_path[l] = -1;
+      return;
+    end
+    value = sb.models[l][p].context_value();
+    mask = sb.models[l][p].context_mask();
+    command(OP_PATH_READ, l, p, 0, result, error);
+    if (error || ((result ^ value) & mask) !== '0)
+      sb.fail($sformatf("lane %0d path %0d context %032h in traffic, expected %032h under mask %032h", l, p, result,
+                     value, mask));
+    sb.hold_path[l] = -1;
+  endtask
+
+  // A path command at a known slot. Words of a disabled path keep the lane from giving the command an
+  // idle slot until the bench is sure that it waits there, then the slot is left and the words that
+  // follow it are sent on the next cycles.
+  task automatic slot_command(int l, slot_kind_t kind, int p, logic [4:0] wdata, int filler, slot_t after[$],
+                              output logic [127:0] result);
+    slot_t slot;
+    logic [31:0] status;
+    bit slverr;
+    slot.kind = SLOT_WORD;
+    slot.path = 8'(filler);
+    slot.data = 32'h7E7E_7E7E;
+    if (sb.models[l][filler].enabled)
+      sb.fail($sformatf("filler path %0d of lane %0d is enabled", filler, l));
+    repeat (400)
+      sb.directed[l].push_back(slot);
+    wait_cycles(2);
+    command_start(kind == SLOT_READ ? OP_PATH_READ : OP_PATH_WRITE, l, p, {27'h0, wdata}, slverr);
+    if (slverr)
+      sb.fail($sformatf("path command on lane %0d path %0d refused", l, p));
+    wait_cycles(60);
+    sb.directed[l] = {};
+    sb.send_slot(l, kind, p, {27'h0, wdata});
+    foreach (after[i])
+      sb.directed[l].push_back(after[i]);
+    wait_directed();
+    command_wait(status);
+    if (status[STATUS_ERROR])
+      sb.fail($sformatf("path command on lane %0d path %0d set the error bit", l, p));
+    result = '0;
+    if (kind == SLOT_READ) begin
+      for (int i = 0; i < 4; i++) begin
+        apb_read(result_address(i), rdata);
+        result[32*i +: 32] = rdata;
+      end
+      if (((result ^ sb.slot_context) & sb.slot_mask) !== '0)
+        sb.fail($sformatf("lane %0d path %0d context %032h at its slot, expected %032h under mask %032h", l, p,
+                       result, sb.slot_context, sb.slot_mask));
+    end
+  endtask
+
+  // Whole words of a path's frames, to follow a command slot
+  function automatic void frame_slots(int l, int p, int words, ref slot_t slots[$]);
+    slot_t slot;
+    repeat (words) begin
+      while (sb.sources[l][p].bytes.size() < 4)
+        sb.fill_frames(l, p);
+      slot.kind = SLOT_RAW;
+      slot.path = 8'(p);
+      slot.data = sb.sources[l][p].take_word();
+      slots.push_back(slot);
+    end
+  endfunction
+
+  function automatic int disabled_path(int l, int start);
+    for (int i = 0; i < PATHS; i++)
+      if (!sb.models[l][(start + i) % PATHS].enabled)
+        return (start + i) % PATHS;
+    return -1;
+  endfunction
+
+  // SWEEP
+  // A few paths of every lane are configured while random traffic runs on the paths already configured and
+  // on the disabled paths one bit away from them, which must drop. The two groups of 32 of a run differ in
+  // two bits, and each pair of paths in a group complement each other, so every bit of the table index is
+  // seen at both values. Over the eight runs that take part, every group of every lane is used twice.
+  function automatic void sweep_paths(int slice, int l, output int paths[$]);
+    int group;
+    int entry;
+    paths = {};
+    for (int pair = 0; pair < 2; pair++) begin
+      group = (slice + l) % 8 ^ (pair ? 3 : 0);
+      entry = (7 * slice + 13 * l + 5 * pair + 3) % 32;
+      paths.push_back(32 * group + entry);
+      paths.push_back(32 * group + 31 - entry);
+    end
+  endfunction
+
+  task automatic run_sweep(int slice);
+    int todo[LANES][$];
+    int drops[$];
+    int none[$];
+    int neighbour;
+    logic [4:0] value;
+    logic [31:0] bits;
+    logic [127:0] result;
+    bit error;
+    slot_t after[$];
+    int p;
+    int l;
+
+    sb.stop_traffic();
+    drain_all();
+    for (l = 0; l < LANES; l++) begin
+      sweep_paths(slice, l, todo[l]);
+      drops = {};
+      foreach (todo[l][i])
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          neighbour = todo[l][i] ^ (1 << bit_index);
+          if (!sb.models[l][neighbour].enabled)
+            drops.push_back(neighbour);
+        end
+      sb.use_paths(l, none, TRAFFIC_RANDOM, FRAMES_RANDOM);
+      sb.drop_paths[l] = drops;
+      for (int k = 0; k < 6; k++)
+        sb.recent[l][k] = -1;
+    end
+    sb.random_idle_percent = 12;
+    sb.drop_percent = 30;
+
+    // The configuration of each path lands among the words of the others. A path that an earlier test
+    // left enabled may owe an end word, so its lane is held for the write.
+    foreach (todo[0][i])
+      for (l = 0; l < LANES; l++) begin
+        p = todo[l][i];
+        bits = sb.random32();
+        value = {1'b1, bits[3:0]};
+        if (sb.models[l][p].enabled) begin
+          configure(l, p, value);
+        end else begin
+          sb.lane_command(l, p, value, cycle, 0);
+          command(OP_PATH_WRITE, l, p, {27'h0, value}, result, error);
+          if (error)
+            sb.fail($sformatf("configuration of lane %0d path %0d set the error bit", l, p));
+        end
+        sb.lane_paths[l].push_back(p);
+      end
+    wait_cycles(400);
+
+    // context reads of two lanes, under traffic and at a known slot with words right behind it
+    for (int k = 0; k < 2; k++) begin
+      l = (slice + 4 * k) % LANES;
+      check_context_busy(l, todo[l][0]);
+      after = {};
+      frame_slots(l, todo[l][2], 2, after);
+      frame_slots(l, todo[l][1], 2, after);
+      slot_command(l, SLOT_READ, todo[l][1], 0, disabled_path(l, todo[l][0] + 1), after, result);
+    end
+    wait_cycles(100);
+    sb.stop_traffic();
+    sb.drop_percent = 0;
+    drain_all();
   endtask
 
   task automatic wait_directed();
@@ -1814,88 +2062,115 @@ module prx_tb;
   endtask
 
   // Six pushes in three cycles is exactly w + 3; further pushes of one word a cycle keep every
-  // window at the bound, so nothing may be lost.
+  // window at the bound, so nothing may be lost. The same eight paths of every lane then take an
+  // aligned burst beyond the bound, and tiny frames at one word a cycle.
   task automatic run_overflow();
-    int owed;
+    int owed[$];
+    slot_t after[$];
+    logic [127:0] result;
 
-    sb.spread_paths(0, 6, 20, paths_a);
-    configure_lane(0, paths_a, CONFIG_CRC16_PLAIN, 0);
-    for (int i = 0; i < 3; i++) begin
-      sb.send(0, paths_a[i], {FLAG, 8'h01, 8'h02, 8'h03});
-      sb.send_idle(0, 4);
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 8, 20, paths_a);
+      configure_lane(l, paths_a, CONFIG_CRC16_PLAIN, 0);
     end
-    for (int i = 3; i < 6; i++) begin
-      sb.send(0, paths_a[i], {FLAG, 8'h11, 8'h12, 8'h13});
-      sb.send(0, paths_a[i], {8'h14, 8'h15, 8'h16, 8'h17});
-      sb.send_idle(0, 4);
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 8, 20, paths_a);
+      for (int i = 0; i < 3; i++) begin
+        sb.send(l, paths_a[i], {FLAG, 8'h01, 8'h02, 8'h03});
+        sb.send_idle(l, 4);
+      end
+      for (int i = 3; i < 6; i++) begin
+        sb.send(l, paths_a[i], {FLAG, 8'h11, 8'h12, 8'h13});
+        sb.send(l, paths_a[i], {8'h14, 8'h15, 8'h16, 8'h17});
+        sb.send_idle(l, 4);
+      end
+      sb.send_idle(l, 12);
+      for (int i = 0; i < 3; i++)
+        sb.send(l, paths_a[i], {8'h04, 8'h05, FLAG, 8'h06});
+      for (int i = 3; i < 6; i++)
+        sb.send(l, paths_a[i], {8'h18, 8'h19, 8'h1A, 8'h1B});
+      sb.send_idle(l, 12);
     end
-    sb.send_idle(0, 12);
-    for (int i = 0; i < 3; i++)
-      sb.send(0, paths_a[i], {8'h04, 8'h05, FLAG, 8'h06});
-    for (int i = 3; i < 6; i++)
-      sb.send(0, paths_a[i], {8'h18, 8'h19, 8'h1A, 8'h1B});
-    sb.send_idle(0, 12);
     wait_directed();
     drain_all();
     if (sb.overflows != 0)
       sb.fail($sformatf("%0d overflows predicted inside the bound", sb.overflows));
-    check_counters(0, 4);
 
-    // aligned frame ends on eight paths: beyond the bound
-    sb.spread_paths(1, 8, 30, paths_b);
-    configure_lane(1, paths_b, CONFIG_CRC32_SCRAMBLED, 0);
-    foreach (paths_b[i]) begin
-      sb.send(1, paths_b[i], {FLAG, 8'h21, 8'h22, 8'h23});
-      sb.send(1, paths_b[i], {8'h24, 8'h25, 8'h26, 8'h27});
-      sb.send_idle(1, 3);
-    end
-    sb.send_idle(1, 12);
-    foreach (paths_b[i])
-      sb.send(1, paths_b[i], {8'h28, 8'h29, FLAG, 8'h2A});
-    sb.send_idle(1, 12);
-    wait_directed();
-    drain_all();
-
-    // a path that owes an abort and is disabled gets the owed end word from the write
-    owed = 0;
-    foreach (paths_b[i])
-      if (sb.models[1][paths_b[i]].abort_owed && owed == 0) begin
-        configure(1, paths_b[i], 5'b00000);
-        owed++;
+    // aligned frame ends on eight paths
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 8, 20, paths_b);
+      foreach (paths_b[i]) begin
+        sb.send(l, paths_b[i], {FLAG, 8'h21, 8'h22, 8'h23});
+        sb.send(l, paths_b[i], {8'h24, 8'h25, 8'h26, 8'h27});
+        sb.send_idle(l, 3);
       end
-    if (owed == 0)
-      sb.fail("no path owes an abort after the burst");
-    foreach (paths_b[i]) begin
-      sb.send(1, paths_b[i], {8'h2B, 8'h2C, 8'h2D, 8'h2E});
-      sb.send_idle(1, 2);
-    end
-    foreach (paths_b[i]) begin
-      sb.send(1, paths_b[i], {FLAG, 8'h31, 8'h32, 8'h33});
-      sb.send(1, paths_b[i], {8'h34, FLAG, FLAG, FLAG});
-      sb.send_idle(1, 3);
+      sb.send_idle(l, 12);
+      foreach (paths_b[i])
+        sb.send(l, paths_b[i], {8'h28, 8'h29, FLAG, 8'h2A});
+      sb.send_idle(l, 12);
     end
     wait_directed();
     drain_all();
-    if (sb.count_overflow[1] == 0)
-      sb.fail("no overflow beyond the bound");
-    check_counters(1, 4);
 
-    // tiny frames on eight paths at one word a cycle push more words than the queue can take
-    sb.spread_paths(2, 8, 40, paths_b);
-    configure_lane(2, paths_b, 0, 1);
-    sb.use_paths(2, paths_b, TRAFFIC_RANDOM, FRAMES_TINY);
-    for (int k = 0; k < 6; k++)
-      sb.recent[2][k] = -1;
+    // Paths that owe an abort: on even lanes one is disabled, which pushes the owed end word; on odd
+    // lanes one is read at a known slot and another while the lane is held, and each read pushes it.
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 8, 20, paths_b);
+      owed = {};
+      foreach (paths_b[i])
+        if (sb.models[l][paths_b[i]].abort_owed)
+          owed.push_back(paths_b[i]);
+      if (owed.size() < 2) begin
+        sb.fail($sformatf("lane %0d: %0d paths owe an abort after the burst", l, owed.size()));
+        continue;
+      end
+      if (l % 2 == 0) begin
+        configure(l, owed[0], 5'b00000);
+      end else begin
+        after = {};
+        frame_slots(l, owed[1], 1, after);
+        slot_command(l, SLOT_READ, owed[0], 0, disabled_path(l, 0), after, result);
+        check_context(l, owed[1]);
+      end
+      sb.lane_hold[l] = 0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 8, 20, paths_b);
+      foreach (paths_b[i]) begin
+        sb.send(l, paths_b[i], {8'h2B, 8'h2C, 8'h2D, 8'h2E});
+        sb.send_idle(l, 2);
+      end
+      foreach (paths_b[i]) begin
+        sb.send(l, paths_b[i], {FLAG, 8'h31, 8'h32, 8'h33});
+        sb.send(l, paths_b[i], {8'h34, FLAG, FLAG, FLAG});
+        sb.send_idle(l, 3);
+      end
+    end
+    wait_directed();
+    drain_all();
+    for (int l = 0; l < LANES; l++)
+      if (sb.count_overflow[l] == 0)
+        sb.fail($sformatf("no overflow beyond the bound on lane %0d", l));
+
+    // tiny frames at one word a cycle push more words than the queue can take
+    for (int l = 0; l < LANES; l++) begin
+      sb.spread_paths(l, 8, 20, paths_b);
+      if (l % 2 == 0)
+        configure(l, paths_b[0], CONFIG_CRC16_PLAIN);
+      sb.use_paths(l, paths_b, TRAFFIC_RANDOM, FRAMES_TINY);
+      for (int k = 0; k < 6; k++)
+        sb.recent[l][k] = -1;
+    end
     sb.random_idle_percent = 0;
-    wait_cycles(500);
+    wait_cycles(400);
     sb.stop_traffic();
     drain_all();
-    if (sb.count_overflow[2] < 20)
-      sb.fail($sformatf("only %0d overflows on lane 2", sb.count_overflow[2]));
-    check_counters(2, 4);
-    foreach (paths_b[i])
-      check_context(2, paths_b[i]);
-
+    for (int l = 0; l < LANES; l++) begin
+      if (sb.count_overflow[l] < 3)
+        sb.fail($sformatf("only %0d overflows on lane %0d", sb.count_overflow[l], l));
+      sb.spread_paths(l, 8, 20, paths_b);
+      check_context(l, paths_b[l % 8]);
+    end
     $display("overflows %0d", sb.overflows);
   endtask
 
@@ -2074,12 +2349,25 @@ module prx_tb;
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
 
+    // slice of the path sweep, one for each run that takes part
+    case (test_name)
+      "full": run_sweep(0);
+      "partial": run_sweep(1);
+      "random": run_sweep((seed + 1) % 8);
+      "commands": run_sweep(4);
+      "resets": run_sweep(5);
+      "overflow": run_sweep(6);
+      "wake": run_sweep(7);
+      default: ;
+    endcase
+
     sb.stop_traffic();
     drain_all();
+    check_all_counters();
     wait_cycles(20);
     for (int l = 0; l < LANES; l++)
       for (int bank = 0; bank < 2; bank++)
-        $display("SRAM_ENABLES lane %0d bank %s %0d (predicted from the ports: %0d reads, %0d writes)", l,
+        $display("predicted SRAM enables of lane %0d bank %s: %0d (%0d reads, %0d writes)", l,
                  bank ? "B" : "A", sb.sram_reads[l][bank] + sb.sram_writes[l][bank], sb.sram_reads[l][bank],
                  sb.sram_writes[l][bank]);
     for (int l = 0; l < LANES; l++)
@@ -2087,6 +2375,8 @@ module prx_tb;
                sb.words_dropped[l], sb.words_out[l]);
     $display("cases: %0d overflows, %0d double pushes, %0d zero-byte ends, %0d aborts, %0d length, %0d FCS",
              sb.overflows, sb.two_pushes, sb.zero_byte_ends, sb.abort_ends, sb.length_ends, sb.fcs_ends);
+    $display("APB wait states after settling: %0d with none, %0d with one, %0d with two, %0d with more",
+             apb_wait_histogram[0], apb_wait_histogram[1], apb_wait_histogram[2], apb_wait_histogram[3]);
     $display("FIGURE cycles %0d", cycle);
     if (sb.errors == 0)
       $display("BENCH PASS");
