@@ -366,10 +366,15 @@ def check_scan(block):
             foreign = False
         if not foreign:
             continue
-        stages += 1
+        # A first stage feeds one flop of its own domain and nothing else; held data fans out.
         output = flop_output(inst)
         loads = loads_of(output) if output is not None else []
-        followers = {load.getInst().getName() for load in loads if isinstance(load, odb.dbITerm) and load.getMTerm().getName() == "D"}
+        functional = [load for load in loads if isinstance(load, odb.dbITerm) and load.getMTerm().getName() != "SI"]
+        if len(functional) != 1 or functional[0].getMTerm().getName() != "D" or not is_flop(functional[0].getInst().getMaster()) \
+                or domain.get(functional[0].getInst().getName()) != domain.get(inst.getName()):
+            continue
+        stages += 1
+        followers = {load.getInst().getName() for load in functional}
         for load in loads:
             if isinstance(load, odb.dbBTerm):
                 faults.append(f"chain ends on synchronizer first stage {inst.getName()}")
