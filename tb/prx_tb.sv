@@ -1983,11 +1983,127 @@ module prx_tb;
     sb.send(5, path, {FLAG, 8'hB1, FLAG, 8'hB2});
     wait_directed();
     drain_all();
+
+    // An APB reset abandons a context read that waits in a lane with no idle slot. A new command
+    // written once the link is back must end with its own result, even though the abandoned read
+    // completes in the core while the new one is outstanding.
+    begin
+      slot_t filler;
+      int waited;
+      filler.kind = SLOT_WORD;
+      filler.path = 8'(disabled_path(4, 17));
+      filler.data = {FLAG, 8'h55, 8'h66, FLAG};
+      repeat (1500)
+        sb.directed[4].push_back(filler);
+      wait_cycles(2);
+      command_start(OP_PATH_READ, 4, disabled_path(4, 90), 0, slverr);
+      wait_cycles(60);
+      @(negedge apb_pclk);
+      apb_presetn = 0;
+      repeat (2)
+        @(negedge apb_pclk);
+      apb_presetn = 1;
+      apb_expect(ADDR_STATUS, 0, 32'h1, "busy after APB reset with a command held in its lane");
+      wait_cycles(300);
+      sb.settings[3].max_length[0] = 14'd1234;
+      command(OP_SETTING_WRITE, 3, 2, 1234, result, error);
+      command_start(OP_SETTING_READ, 3, 2, 0, slverr);
+      if (slverr)
+        sb.fail("setting read refused after APB reset");
+      wait_cycles(100);
+      sb.directed[4] = {};
+      command_wait(status);
+      apb_read(ADDR_RESULT0, rdata);
+      if (status[STATUS_ERROR] || rdata !== 32'd1234)
+        sb.fail($sformatf("setting read after an abandoned context read gave %08h (error %0d), expected %08h", rdata,
+                       status[STATUS_ERROR], 32'd1234));
+      waited = 0;
+      while (sb.expected[4].size() > 0 && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      check_settings(3);
+    end
+
+    // a core reset with the synchronizers bypassed, as in scan mode
+    test_mode = 1;
+    core_reset(6);
+    wait_cycles(12);
+    test_mode = 0;
+    wait_core_ready();
+    apb_expect(ADDR_STATUS, 0, 32'h37, "STATUS after a core reset in test mode");
+    sb.spread_paths(6, 1, 3, paths_a);
+    configure(6, paths_a[0], CONFIG_CRC16_PLAIN);
+    sb.send(6, paths_a[0], {FLAG, 8'hC1, FLAG, 8'hC2});
+    wait_directed();
+    drain_all();
+    run_plain_bist();
   endtask
+
+  // A full BIST with every bank good
+  task automatic run_plain_bist();
+    int waited;
+    drain_all();
+    @(negedge clk);
+    test_bist_en = 1;
+    sb.bist_on = 1;
+    sb.clear_tables();
+    waited = 0;
+    while (test_bist_done !== 1'b1 && waited < 12000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (test_bist_done !== 1'b1 || test_bist_fail !== 1'b0)
+      sb.fail($sformatf("BIST with good banks: done %b, fail %b", test_bist_done, test_bist_fail));
+    wait_cycles(30);
+    apb_expect(ADDR_STATUS, 32'h10, 32'h31, "STATUS at the end of a good BIST");
+    apb_expect(ADDR_BIST_MAP, 0, 32'hFFFF_FFFF, "BIST_MAP of a good BIST");
+    @(negedge clk);
+    test_bist_en = 0;
+    wait_cycles(30);
+    sb.bist_on = 0;
+    apb_expect(ADDR_STATUS, 0, 32'h31, "STATUS after a good BIST");
+  endtask
+
+  // With +sram_fault naming one bank, BIST must fail there alone. After it, the lane of a faulty bank B
+  // takes only words that meet no other word in the pipeline, so every access goes to bank A.
+  int fault_lane = -1;
+  int fault_bank = 0;
+
+  function automatic void parse_fault(string text);
+    int start;
+    fault_lane = -1;
+    for (int i = 0; i + 9 <= text.len(); i++)
+      if (text.substr(i, i + 8) == "gen_lane[") begin
+        start = i + 9;
+        fault_lane = 0;
+        while (start < text.len() && text[start] >= "0" && text[start] <= "9") begin
+          fault_lane = 10 * fault_lane + int'(text[start] - "0");
+          start++;
+        end
+      end
+    fault_bank = -1;
+    for (int i = 0; i + 6 <= text.len(); i++) begin
+      if (text.substr(i, i + 5) == "bank_a")
+        fault_bank = 0;
+      if (text.substr(i, i + 5) == "bank_b")
+        fault_bank = 1;
+    end
+    if (fault_lane < 0 || fault_lane >= LANES || fault_bank < 0)
+      sb.fail($sformatf("+sram_fault=%s names no lane bank", text));
+  endfunction
 
   task automatic run_bist();
     int waited;
     longint accepted_before[LANES];
+    longint bank_b_before;
+    longint out_before;
+    logic [31:0] map;
+    string fault_text;
+
+    if ($value$plusargs("sram_fault=%s", fault_text))
+      parse_fault(fault_text);
+    map = fault_lane >= 0 ? 32'(1) << (2 * fault_lane + fault_bank) : 32'h0;
 
     for (int l = 0; l < LANES; l++) begin
       sb.spread_paths(l, 2, 8, paths_a);
@@ -2018,13 +2134,13 @@ module prx_tb;
     end
     if (test_bist_done !== 1'b1)
       sb.fail("test_bist_done never rose");
-    if (test_bist_fail !== 1'b0)
-      sb.fail("test_bist_fail is set");
+    if (test_bist_fail !== (map != 0))
+      sb.fail($sformatf("test_bist_fail is %b, BIST_MAP should be %08h", test_bist_fail, map));
     wait_cycles(30);
-    apb_expect(ADDR_STATUS, 32'h11, 32'h31, "STATUS at the end of BIST");
-    apb_expect(ADDR_BIST_MAP, 0, 32'hFFFF_FFFF, "BIST_MAP");
-    if (test_bist_done !== 1'b1)
-      sb.fail("test_bist_done fell while test_bist_en is high");
+    apb_expect(ADDR_STATUS, map != 0 ? 32'h31 : 32'h11, 32'h31, "STATUS at the end of BIST");
+    apb_expect(ADDR_BIST_MAP, map, 32'hFFFF_FFFF, "BIST_MAP");
+    if (test_bist_done !== 1'b1 || test_bist_fail !== (map != 0))
+      sb.fail("BIST outputs changed while test_bist_en is high");
     $display("FIGURE bist_cycles %0d", waited + 40);
 
     @(negedge clk);
@@ -2053,12 +2169,22 @@ module prx_tb;
     for (int l = 0; l < LANES; l++) begin
       sb.spread_paths(l, 2, 8, paths_a);
       configure_lane(l, paths_a, 0, 1);
-      sb.use_paths(l, paths_a, TRAFFIC_LINE, FRAMES_LONG);
+      if (l == fault_lane)
+        sb.use_paths(l, paths_a, fault_bank ? TRAFFIC_SPARSE : TRAFFIC_NONE, FRAMES_SHORT);
+      else
+        sb.use_paths(l, paths_a, TRAFFIC_LINE, FRAMES_LONG);
     end
-    wait_cycles(400);
+    bank_b_before = fault_lane >= 0 ? sb.sram_reads[fault_lane][1] + sb.sram_writes[fault_lane][1] : 0;
+    out_before = fault_lane >= 0 ? sb.words_out[fault_lane] : 0;
+    wait_cycles(fault_lane >= 0 ? 1500 : 400);
     sb.stop_traffic();
     drain_all();
-    check_counters(0, 4);
+    if (fault_lane >= 0) begin
+      if (sb.sram_reads[fault_lane][1] + sb.sram_writes[fault_lane][1] != bank_b_before)
+        sb.fail($sformatf("traffic on lane %0d reached bank B after the failed BIST", fault_lane));
+      if (sb.words_out[fault_lane] == out_before)
+        sb.fail($sformatf("lane %0d gave no words after the failed BIST", fault_lane));
+    end
   endtask
 
   // Six pushes in three cycles is exactly w + 3; further pushes of one word a cycle keep every
