@@ -43,6 +43,9 @@ step flow make place
 # CONSTRAINTS ON THE PLACED DESIGN
 step signoff-early signoff run signoff/prx.toml -j "$THREADS" --early "$placed_def"
 
+# CROSSINGS OF THE PLACED NETLIST
+step signoff-crossings signoff run signoff/prx.toml -j "$THREADS" -D layout=4_place --only crossings
+
 # EQUIVALENCE OF THE PLACED NETLIST
 step equivalence bash tools/equivalence.sh "$placed_netlist"
 
