@@ -2,7 +2,8 @@
 # Run from the project root, as the ci target of the Makefile does.
 set -u -o pipefail
 
-export THREADS=${THREADS:-4}
+# The machine is shared, so every step takes four threads unless CI_THREADS says otherwise.
+export THREADS=${CI_THREADS:-4}
 logs=build/ci
 mkdir -p "$logs"
 placed_def=build/prx/4_place.def
