@@ -29,7 +29,7 @@ module prx_lane
   input  logic          cmd_write,
   input  logic [7:0]    cmd_path,
   input  logic [4:0]    cmd_wdata,
-  output logic          cmd_taken,
+  output logic          cmd_accept,
   output logic          cmd_done,
   output logic [127:0]  cmd_result,
 
@@ -47,6 +47,27 @@ module prx_lane
   output logic [1:0]    bist_map
 );
 
+  // LOCAL COPIES
+  // Reset, the gate's state and the BIST request are registered in the tile, so no lane path starts at the root.
+  logic rst_local;
+  logic clock_on;
+  logic bist_request;
+  logic unused_clock_on;
+  assign unused_clock_on = lane_clock_on;
+
+  always_ff @(posedge clk_free) begin
+    rst_local <= rst;
+    clock_on <= lane_wake;
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (rst_local) begin
+      bist_request <= 1'b0;
+    end else begin
+      bist_request <= bist_enable;
+    end
+  end
+
   // IN
   logic word_in_valid;
   logic [31:0] word_in_data;
@@ -54,7 +75,7 @@ module prx_lane
 
   prx_lane_in u_in (
     .clk_free(clk_free),
-    .rst(rst),
+    .rst(rst_local),
     .test_scan_en(test_scan_en),
     .lane_valid(in_valid),
     .lane_data(in_data),
@@ -87,12 +108,13 @@ module prx_lane
   logic rd_command_write;
   logic [3:0] rd_command_data;
   logic rd_enabled;
+  logic slot_valid;
 
   prx_lane_tag u_tag (
     .clk_free(clk_free),
     .clk_lane(clk_lane),
-    .lane_clock_on(lane_clock_on),
-    .rst(rst),
+    .clock_on(clock_on),
+    .rst(rst_local),
     .test_scan_en(test_scan_en),
     .in_valid(word_in_valid),
     .in_data(word_in_data),
@@ -101,7 +123,7 @@ module prx_lane
     .cmd_write(cmd_write),
     .cmd_path(cmd_path),
     .cmd_wdata(cmd_wdata),
-    .cmd_taken(cmd_taken),
+    .cmd_accept(cmd_accept),
     .lane_enable(lane_enable),
     .bist_active(bist_active),
     .bist_clear(bist_clear),
@@ -120,7 +142,8 @@ module prx_lane
     .rd_command(rd_command),
     .rd_command_write(rd_command_write),
     .rd_command_data(rd_command_data),
-    .rd_enabled(rd_enabled)
+    .rd_enabled(rd_enabled),
+    .slot_valid(slot_valid)
   );
 
   // CONTEXT BANKS
@@ -130,7 +153,7 @@ module prx_lane
   prx_lane_mem u_mem (
     .clk_free(clk_free),
     .clk_lane(clk_lane),
-    .rst(rst),
+    .rst(rst_local),
     .test_scan_en(test_scan_en),
     .a_access(a_access),
     .a_write(a_write),
@@ -141,7 +164,7 @@ module prx_lane
     .write_data(write_data),
     .a_read_data(a_read_data),
     .b_read_data(b_read_data),
-    .bist_enable(bist_enable),
+    .bist_enable(bist_request),
     .bist_active(bist_active),
     .bist_clear(bist_clear),
     .bist_done(bist_done),
@@ -174,7 +197,7 @@ module prx_lane
 
   prx_lane_rd u_rd (
     .clk(clk_lane),
-    .rst(rst),
+    .rst(rst_local),
     .test_scan_en(test_scan_en),
     .rd_valid(rd_valid),
     .rd_path(rd_path),
@@ -214,7 +237,7 @@ module prx_lane
   // PRE
   prx_lane_pre u_pre (
     .clk(clk_lane),
-    .rst(rst),
+    .rst(rst_local),
     .test_scan_en(test_scan_en),
     .word_valid(word_valid),
     .word_path(word_path),
@@ -243,7 +266,7 @@ module prx_lane
 
   prx_lane_ex u_ex (
     .clk(clk_lane),
-    .rst(rst),
+    .rst(rst_local),
     .test_scan_en(test_scan_en),
     .ex_valid(ex_valid),
     .ex_record(ex_record),
@@ -266,7 +289,7 @@ module prx_lane
 
   prx_lane_wb u_wb (
     .clk(clk_lane),
-    .rst(rst),
+    .rst(rst_local),
     .test_scan_en(test_scan_en),
     .wb_valid(wb_valid),
     .wb_record(wb_record),
@@ -297,7 +320,7 @@ module prx_lane
 
   prx_lane_queue u_queue (
     .clk(clk_lane),
-    .rst(rst),
+    .rst(rst_local),
     .test_scan_en(test_scan_en),
     .push_a(push_a),
     .push_b(push_b),
@@ -320,7 +343,7 @@ module prx_lane
   prx_lane_counters u_counters (
     .clk_free(clk_free),
     .clk_lane(clk_lane),
-    .rst(rst),
+    .rst(rst_local),
     .test_scan_en(test_scan_en),
     .setting_write(setting_write),
     .setting_index(setting_index),
@@ -341,8 +364,10 @@ module prx_lane
 
   // WAKE
   // Every register on the lane clock that holds a valid word, a count or a command pulse keeps the clock running.
+  // The incoming reset and BIST enable are left out: both come from beside the root, and the root register
+  // already opens the gate during reset, so only the local copies take part and no path returns to the root.
   assign lane_wake = word_in_valid | rd_valid | word_valid | ex_valid | wb_valid | recent_valid | older_valid
-                   | queue_nonempty | pkt_valid | counts_pending | cmd_valid | cmd_done
-                   | bist_enable | bist_active | rst;
+                   | queue_nonempty | pkt_valid | counts_pending | slot_valid | cmd_done
+                   | bist_request | bist_active | rst_local;
 
 endmodule

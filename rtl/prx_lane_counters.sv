@@ -66,11 +66,18 @@ module prx_lane_counters
   assign min_length = settings[1];
   assign max_lengths = settings[5:2];
 
+  // READ-BACK
+  // The indexes cross the die from the command unit, so they are registered here before the selects.
+  logic [2:0] readback_index;
+  logic [2:0] count_index;
   always_ff @(posedge clk_free) begin
-    if (rst) begin
-      setting_readback <= '0;
-    end else if (int'(setting_index) < SETTINGS) begin
-      setting_readback <= settings[setting_index];
+    readback_index <= setting_index;
+    count_index <= counter_index;
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (int'(readback_index) < SETTINGS) begin
+      setting_readback <= settings[readback_index];
     end else begin
       setting_readback <= '0;
     end
@@ -123,10 +130,8 @@ module prx_lane_counters
   end
 
   always_ff @(posedge clk_free) begin
-    if (rst) begin
-      counter_value <= '0;
-    end else if (int'(counter_index) < COUNTERS) begin
-      counter_value <= counters[counter_index];
+    if (int'(count_index) < COUNTERS) begin
+      counter_value <= counters[count_index];
     end else begin
       counter_value <= '0;
     end

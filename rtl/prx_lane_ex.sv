@@ -168,6 +168,10 @@ module prx_lane_ex
   end
 
   // OUTPUT WORDS
+  // A disabled path's context is left from before a reset or BIST, so its owed abort is not pushed.
+  logic owed;
+  assign owed = state.abort_owed & ex_record.enabled;
+
   localparam out_word_t OWED_WORD = '{data: '0, bytes: 3'd0, sop: 1'b0, eop: 1'b1, status: 3'b010, check: 1'b0};
 
   out_word_t word_a;
@@ -177,13 +181,13 @@ module prx_lane_ex
   always_comb begin
     word_a = OWED_WORD;
     word_b = '0;
-    want_a = state.abort_owed;
+    want_a = owed;
     want_b = 1'b0;
 
     if (ex_record.command_write) begin
-      want_a = (ex_record.enabled & ~state.hunt & ~state.start_pending) | state.abort_owed;
+      want_a = (ex_record.enabled & ~state.hunt & ~state.start_pending) | owed;
     end else if (state.hunt) begin
-      want_a = state.abort_owed;
+      want_a = owed;
     end else if (violation) begin
       want_a = state.count != 0 || !state.start_pending;
       word_a.data = {held, 8'h0};
@@ -287,7 +291,7 @@ module prx_lane_ex
   logic stage_clock;
   prx_clock_gate u_stage_gate (
     .clk(clk),
-    .enable(ex_valid | rst),
+    .enable(ex_valid),
     .test_enable(test_scan_en),
     .gated_clk(stage_clock)
   );
@@ -301,19 +305,14 @@ module prx_lane_ex
   end
 
   always_ff @(posedge stage_clock) begin
-    if (rst) begin
-      wb_record <= '0;
-      carried <= '0;
-    end else begin
-      wb_record <= result;
-      carried <= loop_of(result.update);
-    end
+    wb_record <= result;
+    carried <= loop_of(result.update);
   end
 
   // An owed abort is only ever found in hunt, so it never competes with a head word.
-  always_comb begin
-    if (ex_valid && !ex_record.command_write) begin
-      assert (!state.abort_owed || state.hunt);
+  always_ff @(posedge clk) begin
+    if (!rst && ex_valid && !ex_record.command_write) begin
+      assert (!owed || state.hunt);
     end
   end
 

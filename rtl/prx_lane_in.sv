@@ -17,7 +17,7 @@ module prx_lane_in (
   logic data_clock;
   prx_clock_gate u_data_gate (
     .clk(clk_free),
-    .enable(lane_valid | rst),
+    .enable(lane_valid),
     .test_enable(test_scan_en),
     .gated_clk(data_clock)
   );
@@ -31,13 +31,8 @@ module prx_lane_in (
   end
 
   always_ff @(posedge data_clock) begin
-    if (rst) begin
-      in_data <= '0;
-      in_path <= '0;
-    end else begin
-      in_data <= lane_data;
-      in_path <= lane_path;
-    end
+    in_data <= lane_data;
+    in_path <= lane_path;
   end
 
 endmodule

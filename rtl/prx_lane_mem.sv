@@ -68,6 +68,15 @@ module prx_lane_mem (
   assign bank_b_addr = bist_select ? bist_addr : b_addr;
   assign bank_write_data = bist_select ? {128{bist_data}} : write_data;
 
+  // BANK ACCESS CHECKS
+  // The engine drives the banks only while the functional port is idle.
+  always_ff @(posedge clk_free) begin
+    if (!rst) begin
+      assert (!bist_select || !(a_access || b_access));
+      assert (!bist_select || bist_active);
+    end
+  end
+
   // BANK A
   prx_clock_gate u_bank_a_gate (
     .clk(clk_free),

@@ -252,7 +252,7 @@ module prx_lane_pre
   logic stage_clock;
   prx_clock_gate u_stage_gate (
     .clk(clk),
-    .enable(word_valid | rst),
+    .enable(word_valid),
     .test_enable(test_scan_en),
     .gated_clk(stage_clock)
   );
@@ -266,11 +266,7 @@ module prx_lane_pre
   end
 
   always_ff @(posedge stage_clock) begin
-    if (rst) begin
-      ex_record <= '0;
-    end else begin
-      ex_record <= next;
-    end
+    ex_record <= next;
   end
 
 endmodule

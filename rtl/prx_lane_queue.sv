@@ -67,15 +67,13 @@ module prx_lane_queue
 
     prx_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(write_first | write_second | rst),
+      .enable(write_first | write_second),
       .test_enable(test_scan_en),
       .gated_clk(entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      if (rst) begin
-        value <= '0;
-      end else if (write_first) begin
+      if (write_first) begin
         value <= first;
       end else begin
         value <= entry_b;

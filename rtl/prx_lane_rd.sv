@@ -110,7 +110,7 @@ module prx_lane_rd
   logic data_clock;
   prx_clock_gate u_data_gate (
     .clk(clk),
-    .enable(rd_valid | rst),
+    .enable(rd_valid),
     .test_enable(test_scan_en),
     .gated_clk(data_clock)
   );
@@ -124,33 +124,18 @@ module prx_lane_rd
   end
 
   always_ff @(posedge data_clock) begin
-    if (rst) begin
-      word_path <= '0;
-      word_command <= 1'b0;
-      word_command_write <= 1'b0;
-      word_enabled <= 1'b0;
-      word_line <= '0;
-      word_history <= '0;
-      word_settings <= '0;
-      word_forward <= 1'b0;
-      word_from_wb <= 1'b0;
-      word_from_recent <= 1'b0;
-      word_from_older <= 1'b0;
-      read_loop <= '0;
-    end else begin
-      word_path <= rd_path;
-      word_command <= rd_command;
-      word_command_write <= rd_command_write;
-      word_enabled <= rd_enabled;
-      word_line <= line;
-      word_history <= history_out;
-      word_settings <= settings;
-      word_forward <= match_pre;
-      word_from_wb <= match_ex;
-      word_from_recent <= match_wb;
-      word_from_older <= match_recent;
-      read_loop <= loop_of(read_context);
-    end
+    word_path <= rd_path;
+    word_command <= rd_command;
+    word_command_write <= rd_command_write;
+    word_enabled <= rd_enabled;
+    word_line <= line;
+    word_history <= history_out;
+    word_settings <= settings;
+    word_forward <= match_pre;
+    word_from_wb <= match_ex;
+    word_from_recent <= match_wb;
+    word_from_older <= match_recent;
+    read_loop <= loop_of(read_context);
   end
 
 endmodule

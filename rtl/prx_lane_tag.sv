@@ -2,7 +2,7 @@
 module prx_lane_tag (
   input  logic          clk_free,
   input  logic          clk_lane,
-  input  logic          lane_clock_on,
+  input  logic          clock_on,       // the lane gate passes the next edge
   input  logic          rst,
   input  logic          test_scan_en,
 
@@ -16,7 +16,7 @@ module prx_lane_tag (
   input  logic          cmd_write,
   input  logic [7:0]    cmd_path,
   input  logic [4:0]    cmd_wdata,
-  output logic          cmd_taken,
+  output logic          cmd_accept,
 
   input  logic          lane_enable,
   input  logic          bist_active,
@@ -42,8 +42,42 @@ module prx_lane_tag (
   output logic          rd_command,
   output logic          rd_command_write,
   output logic [3:0]    rd_command_data,
-  output logic          rd_enabled
+  output logic          rd_enabled,
+  output logic          slot_valid
 );
+
+  // COMMAND SLOT
+  // The command is copied on the free clock, so nothing of it crosses the die on its way to the banks.
+  logic slot_load;
+  logic slot_clock;
+  logic slot_write;
+  logic [7:0] slot_path;
+  logic [4:0] slot_wdata;
+  logic command_go;
+  assign slot_load = cmd_valid & ~cmd_accept & ~slot_valid;
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      slot_valid <= 1'b0;
+      cmd_accept <= 1'b0;
+    end else begin
+      slot_valid <= slot_load | (slot_valid & ~command_go);
+      cmd_accept <= cmd_valid & (cmd_accept | slot_load);
+    end
+  end
+
+  prx_clock_gate u_slot_gate (
+    .clk(clk_free),
+    .enable(slot_load),
+    .test_enable(test_scan_en),
+    .gated_clk(slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    slot_write <= cmd_write;
+    slot_path <= cmd_path;
+    slot_wdata <= cmd_wdata;
+  end
 
   // LOOKUP
   logic [7:0] path;
@@ -53,19 +87,17 @@ module prx_lane_tag (
   logic flip_valid;
   logic [7:0] flip_path;
   logic flip_bank;
-  assign path = in_valid ? in_path : cmd_path;
+  assign path = in_valid ? in_path : slot_path;
 
   // The live bit of the last write reaches the table one edge late, so it is compared here.
   assign live_bank = (flip_valid && flip_path == path) ? flip_bank : table_bank;
 
   // SLOT
   logic word_go;
-  logic command_go;
   logic read;
   assign word_go = in_valid & path_enabled & lane_enable & ~bist_active & ~rst;
-  assign command_go = ~in_valid & cmd_valid & lane_clock_on & ~bist_active & ~rst;
+  assign command_go = ~in_valid & slot_valid & clock_on & ~bist_active & ~rst;
   assign read = word_go | command_go;
-  assign cmd_taken = command_go;
 
   // SRAM ACCESSES
   // The update goes to the bank that is not read, and to bank A when nothing is read.
@@ -83,12 +115,25 @@ module prx_lane_tag (
     b_addr = (read & live_bank) ? path : write_path;
   end
 
+  // BANK ACCESS CHECKS
+  // A bank is enabled only for the live copy of a word or command here, or for the update from WB.
+  always_ff @(posedge clk_free) begin
+    if (!rst) begin
+      assert (!a_access || ((in_valid || slot_valid) && !live_bank && a_addr == path)
+                        || (write_valid && a_write && a_addr == write_path));
+      assert (!b_access || ((in_valid || slot_valid) && live_bank && b_addr == path)
+                        || (write_valid && b_write && b_addr == write_path));
+      assert (!(a_write || b_write) || write_valid);
+      assert (!(a_access || b_access) || !bist_active);
+    end
+  end
+
   // TABLES
   // The write into the live table waits a cycle to keep the lookup off the table's inputs.
   logic flip_clock;
   prx_clock_gate u_flip_gate (
     .clk(clk_lane),
-    .enable(write | rst),
+    .enable(write),
     .test_enable(test_scan_en),
     .gated_clk(flip_clock)
   );
@@ -102,13 +147,8 @@ module prx_lane_tag (
   end
 
   always_ff @(posedge flip_clock) begin
-    if (rst) begin
-      flip_path <= '0;
-      flip_bank <= 1'b0;
-    end else begin
-      flip_path <= write_path;
-      flip_bank <= write_bank;
-    end
+    flip_path <= write_path;
+    flip_bank <= write_bank;
   end
 
   prx_lane_table u_live (
@@ -128,9 +168,9 @@ module prx_lane_tag (
     .rst(rst),
     .test_scan_en(test_scan_en),
     .clear(bist_clear),
-    .write(command_go & cmd_write),
-    .write_index(cmd_path),
-    .write_value(cmd_wdata[4]),
+    .write(command_go & slot_write),
+    .write_index(slot_path),
+    .write_value(slot_wdata[4]),
     .read_index(path),
     .read_value(path_enabled)
   );
@@ -139,7 +179,7 @@ module prx_lane_tag (
   logic data_clock;
   prx_clock_gate u_data_gate (
     .clk(clk_free),
-    .enable(in_valid | command_go | rst),
+    .enable(in_valid | command_go),
     .test_enable(test_scan_en),
     .gated_clk(data_clock)
   );
@@ -153,23 +193,13 @@ module prx_lane_tag (
   end
 
   always_ff @(posedge data_clock) begin
-    if (rst) begin
-      rd_path <= '0;
-      rd_data <= '0;
-      rd_bank <= 1'b0;
-      rd_command <= 1'b0;
-      rd_command_write <= 1'b0;
-      rd_command_data <= '0;
-      rd_enabled <= 1'b0;
-    end else begin
-      rd_path <= path;
-      rd_data <= in_data;
-      rd_bank <= live_bank;
-      rd_command <= ~in_valid;
-      rd_command_write <= cmd_write;
-      rd_command_data <= cmd_wdata[3:0];
-      rd_enabled <= path_enabled;
-    end
+    rd_path <= path;
+    rd_data <= in_data;
+    rd_bank <= live_bank;
+    rd_command <= ~in_valid;
+    rd_command_write <= slot_write;
+    rd_command_data <= slot_wdata[3:0];
+    rd_enabled <= path_enabled;
   end
 
 endmodule

@@ -111,13 +111,13 @@ module prx_lane_wb
   logic older_clock;
   prx_clock_gate u_recent_gate (
     .clk(clk),
-    .enable(wb_valid | rst),
+    .enable(wb_valid),
     .test_enable(test_scan_en),
     .gated_clk(recent_clock)
   );
   prx_clock_gate u_older_gate (
     .clk(clk),
-    .enable(recent_valid | rst),
+    .enable(recent_valid),
     .test_enable(test_scan_en),
     .gated_clk(older_clock)
   );
@@ -133,21 +133,12 @@ module prx_lane_wb
   end
 
   always_ff @(posedge recent_clock) begin
-    if (rst) begin
-      recent_path <= '0;
-      recent_context <= '0;
-    end else begin
-      recent_path <= wb_record.path;
-      recent_context <= wb_record.update;
-    end
+    recent_path <= wb_record.path;
+    recent_context <= wb_record.update;
   end
 
   always_ff @(posedge older_clock) begin
-    if (rst) begin
-      older_context <= '0;
-    end else begin
-      older_context <= recent_context;
-    end
+    older_context <= recent_context;
   end
 
   // COMMAND RESULT
@@ -164,7 +155,7 @@ module prx_lane_wb
 
   prx_clock_gate u_result_gate (
     .clk(clk),
-    .enable(command_in_wb | rst),
+    .enable(command_in_wb),
     .test_enable(test_scan_en),
     .gated_clk(result_clock)
   );
@@ -178,11 +169,7 @@ module prx_lane_wb
   end
 
   always_ff @(posedge result_clock) begin
-    if (rst) begin
-      cmd_result <= '0;
-    end else begin
-      cmd_result <= found;
-    end
+    cmd_result <= found;
   end
 
 endmodule
