@@ -1653,6 +1653,32 @@ module prx_tb;
     end
     wait_directed();
     drain_all();
+
+    // A frame of more than 16383 bytes under a maximum of 16383 is never cut. Its length saturates,
+    // which a context read shows, and it ends as a good frame.
+    begin
+      logic [7:0] frame[$];
+      int p;
+      sb.spread_paths(0, 1, 7, paths_a);
+      p = paths_a[0];
+      configure(0, p, 5'b11101);
+      frame = {};
+      repeat (16600)
+        frame.push_back(8'(sb.random32()));
+      sb.sources[0][p].add_frame(frame, 1, 0, 0, 64'h0);
+      sb.sources[0][p].add_flags(4);
+      while (sb.sources[0][p].bytes.size() % 4 != 0)
+        sb.sources[0][p].add_flags(1);
+      sb.send_frames(0, p, 4140);
+      wait_directed();
+      check_context(0, p);
+      if (sb.models[0][p].length != 16383 || sb.models[0][p].hunt)
+        sb.fail($sformatf("long frame: length %0d in the model", sb.models[0][p].length));
+      sb.lane_hold[0] = 0;
+      sb.send_frames(0, p, sb.sources[0][p].bytes.size() / 4);
+      wait_directed();
+      drain_all();
+    end
   endtask
 
   task automatic run_random();
@@ -1990,6 +2016,8 @@ module prx_tb;
     begin
       slot_t filler;
       int waited;
+      sb.settings[3].max_length[0] = 14'd1234;
+      command(OP_SETTING_WRITE, 3, 2, 1234, result, error);
       filler.kind = SLOT_WORD;
       filler.path = 8'(disabled_path(4, 17));
       filler.data = {FLAG, 8'h55, 8'h66, FLAG};
@@ -2005,8 +2033,6 @@ module prx_tb;
       apb_presetn = 1;
       apb_expect(ADDR_STATUS, 0, 32'h1, "busy after APB reset with a command held in its lane");
       wait_cycles(300);
-      sb.settings[3].max_length[0] = 14'd1234;
-      command(OP_SETTING_WRITE, 3, 2, 1234, result, error);
       command_start(OP_SETTING_READ, 3, 2, 0, slverr);
       if (slverr)
         sb.fail("setting read refused after APB reset");
