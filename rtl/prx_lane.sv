@@ -55,8 +55,12 @@ module prx_lane
   logic unused_clock_on;
   assign unused_clock_on = lane_clock_on;
 
+  // Each group of stages has its own copy of the reset, which keeps the fan-out of each one small.
+  logic [10:0] rst_unit;
+
   always_ff @(posedge clk_free) begin
     rst_local <= rst;
+    rst_unit <= {11{rst}};
     clock_on <= lane_wake;
   end
 
@@ -75,7 +79,7 @@ module prx_lane
 
   prx_lane_in u_in (
     .clk_free(clk_free),
-    .rst(rst_local),
+    .rst(rst_unit[0]),
     .test_scan_en(test_scan_en),
     .lane_valid(in_valid),
     .lane_data(in_data),
@@ -86,6 +90,12 @@ module prx_lane
   );
 
   // TAG
+  logic word_valid;
+  logic [7:0] word_path;
+  logic ex_valid;
+  pre_ex_t ex_record;
+  logic wb_valid;
+  ex_wb_t wb_record;
   logic lane_enable;
   logic [13:0] min_length;
   logic [3:0][13:0] max_lengths;
@@ -103,7 +113,11 @@ module prx_lane
   logic rd_valid;
   logic [7:0] rd_path;
   logic [31:0] rd_data;
-  logic rd_bank;
+  logic [3:0] rd_bank;
+  logic rd_match_pre;
+  logic rd_match_ex;
+  logic rd_match_wb;
+  logic rd_match_recent;
   logic rd_command;
   logic rd_command_write;
   logic [3:0] rd_command_data;
@@ -114,7 +128,8 @@ module prx_lane
     .clk_free(clk_free),
     .clk_lane(clk_lane),
     .clock_on(clock_on),
-    .rst(rst_local),
+    .rst(rst_unit[1]),
+    .rst_table(rst_unit[10:9]),
     .test_scan_en(test_scan_en),
     .in_valid(word_in_valid),
     .in_data(word_in_data),
@@ -127,6 +142,12 @@ module prx_lane
     .lane_enable(lane_enable),
     .bist_active(bist_active),
     .bist_clear(bist_clear),
+    .word_valid(word_valid),
+    .word_path(word_path),
+    .ex_valid(ex_valid),
+    .ex_path(ex_record.path),
+    .wb_valid(wb_valid),
+    .wb_path(wb_record.path),
     .write_valid(write_valid),
     .write_path(write_path),
     .a_access(a_access),
@@ -139,6 +160,10 @@ module prx_lane
     .rd_path(rd_path),
     .rd_data(rd_data),
     .rd_bank(rd_bank),
+    .rd_match_pre(rd_match_pre),
+    .rd_match_ex(rd_match_ex),
+    .rd_match_wb(rd_match_wb),
+    .rd_match_recent(rd_match_recent),
     .rd_command(rd_command),
     .rd_command_write(rd_command_write),
     .rd_command_data(rd_command_data),
@@ -153,7 +178,7 @@ module prx_lane
   prx_lane_mem u_mem (
     .clk_free(clk_free),
     .clk_lane(clk_lane),
-    .rst(rst_local),
+    .rst(rst_unit[2]),
     .test_scan_en(test_scan_en),
     .a_access(a_access),
     .a_write(a_write),
@@ -173,8 +198,6 @@ module prx_lane
   );
 
   // RD
-  logic word_valid;
-  logic [7:0] word_path;
   logic word_command;
   logic word_command_write;
   logic word_enabled;
@@ -186,38 +209,31 @@ module prx_lane
   logic word_from_recent;
   logic word_from_older;
   loop_t read_loop;
-  logic ex_valid;
-  pre_ex_t ex_record;
-  logic wb_valid;
-  ex_wb_t wb_record;
   logic recent_valid;
-  logic [7:0] recent_path;
   context_t recent_context;
   context_t older_context;
 
   prx_lane_rd u_rd (
     .clk(clk_lane),
-    .rst(rst_local),
+    .rst(rst_unit[3]),
     .test_scan_en(test_scan_en),
     .rd_valid(rd_valid),
     .rd_path(rd_path),
     .rd_data(rd_data),
     .rd_bank(rd_bank),
+    .rd_match_pre(rd_match_pre),
+    .rd_match_ex(rd_match_ex),
+    .rd_match_wb(rd_match_wb),
+    .rd_match_recent(rd_match_recent),
     .rd_command(rd_command),
     .rd_command_write(rd_command_write),
     .rd_command_data(rd_command_data),
     .rd_enabled(rd_enabled),
     .a_read_data(a_read_data),
     .b_read_data(b_read_data),
-    .ex_valid(ex_valid),
-    .ex_path(ex_record.path),
     .ex_history(ex_record.history),
     .ex_settings(ex_record.settings),
-    .wb_valid(wb_valid),
-    .wb_path(wb_record.path),
     .wb_context(wb_record.update),
-    .recent_valid(recent_valid),
-    .recent_path(recent_path),
     .recent_context(recent_context),
     .word_valid(word_valid),
     .word_path(word_path),
@@ -237,7 +253,7 @@ module prx_lane
   // PRE
   prx_lane_pre u_pre (
     .clk(clk_lane),
-    .rst(rst_local),
+    .rst(rst_unit[3]),
     .test_scan_en(test_scan_en),
     .word_valid(word_valid),
     .word_path(word_path),
@@ -266,7 +282,7 @@ module prx_lane
 
   prx_lane_ex u_ex (
     .clk(clk_lane),
-    .rst(rst_local),
+    .rst(rst_unit[4]),
     .test_scan_en(test_scan_en),
     .ex_valid(ex_valid),
     .ex_record(ex_record),
@@ -286,14 +302,14 @@ module prx_lane
   logic [1:0] abort_count;
   logic [1:0] length_count;
   logic overflow_count;
+  logic count_any;
 
   prx_lane_wb u_wb (
     .clk(clk_lane),
-    .rst(rst_local),
+    .rst(rst_unit[4]),
     .test_scan_en(test_scan_en),
     .wb_valid(wb_valid),
     .wb_record(wb_record),
-    .min_length(min_length),
     .push_a(push_a),
     .push_b(push_b),
     .entry_a(entry_a),
@@ -302,7 +318,6 @@ module prx_lane
     .write_path(write_path),
     .write_data(write_data),
     .recent_valid(recent_valid),
-    .recent_path(recent_path),
     .recent_context(recent_context),
     .older_valid(older_valid),
     .older_context(older_context),
@@ -311,6 +326,7 @@ module prx_lane
     .abort_count(abort_count),
     .length_count(length_count),
     .overflow_count(overflow_count),
+    .count_any(count_any),
     .cmd_done(cmd_done),
     .cmd_result(cmd_result)
   );
@@ -320,7 +336,7 @@ module prx_lane
 
   prx_lane_queue u_queue (
     .clk(clk_lane),
-    .rst(rst_local),
+    .rst(rst_unit[5]),
     .test_scan_en(test_scan_en),
     .push_a(push_a),
     .push_b(push_b),
@@ -343,7 +359,8 @@ module prx_lane
   prx_lane_counters u_counters (
     .clk_free(clk_free),
     .clk_lane(clk_lane),
-    .rst(rst_local),
+    .rst(rst_unit[6]),
+    .rst_count(rst_unit[8:7]),
     .test_scan_en(test_scan_en),
     .setting_write(setting_write),
     .setting_index(setting_index),
@@ -357,6 +374,7 @@ module prx_lane
     .abort_count(abort_count),
     .length_count(length_count),
     .overflow_count(overflow_count),
+    .count_any(count_any),
     .counter_index(counter_index),
     .counter_value(counter_value),
     .pending(counts_pending)

@@ -5,6 +5,7 @@ module prx_lane_counters
   input  logic               clk_free,
   input  logic               clk_lane,
   input  logic               rst,
+  input  logic [1:0]         rst_count,    // copies of rst for the counters
   input  logic               test_scan_en,
 
   // settings
@@ -22,6 +23,7 @@ module prx_lane_counters
   input  logic [1:0]         abort_count,
   input  logic [1:0]         length_count,
   input  logic               overflow_count,
+  input  logic               count_any,
   input  logic [2:0]         counter_index,
   output logic [31:0]        counter_value,
   output logic               pending
@@ -85,15 +87,16 @@ module prx_lane_counters
 
   // INCREMENTS
   logic [COUNTERS-1:0][1:0] increments;
+  // The wake term has a register of its own, to keep the OR of lane_wake shallow.
   always_ff @(posedge clk_lane) begin
     if (rst) begin
       increments <= '0;
+      pending <= 1'b0;
     end else begin
       increments <= {{1'b0, overflow_count}, length_count, abort_count, fcs_count, good_count};
+      pending <= count_any;
     end
   end
-
-  assign pending = |increments;
 
   // COUNTERS
   logic [COUNTERS-1:0][31:0] counters;
@@ -103,23 +106,44 @@ module prx_lane_counters
     logic [31:0] value;
     logic [31:0] incremented;
     logic carry;
+    logic [7:0] group_ones;
+    logic [7:0] group_carry;
 
-    // An increment of one or two is bit 0 and a carry into an incrementer.
+    // An increment of one or two is bit 0 and a carry into an incrementer. The carry is spelled out as groups
+    // of four bits with a lookahead across the groups, because the adder operator was built as a ripple.
     always_comb begin
+      logic run;
       carry = increments[index][1] | (increments[index][0] & value[0]);
+      group_ones[0] = &value[3:1];
+      for (int group = 1; group < 8; group++) begin
+        group_ones[group] = &value[4 * group +: 4];
+      end
+      for (int group = 0; group < 8; group++) begin
+        run = carry;
+        for (int lower = 0; lower < group; lower++) begin
+          run = run & group_ones[lower];
+        end
+        group_carry[group] = run;
+      end
       incremented[0] = value[0] ^ increments[index][0];
-      incremented[31:1] = value[31:1] + {30'h0, carry};
+      for (int bit_index = 1; bit_index < 32; bit_index++) begin
+        run = group_carry[bit_index / 4];
+        for (int lower = (bit_index < 4 ? 1 : 4 * (bit_index / 4)); lower < bit_index; lower++) begin
+          run = run & value[lower];
+        end
+        incremented[bit_index] = value[bit_index] ^ run;
+      end
     end
 
     prx_clock_gate u_counter_gate (
       .clk(clk_lane),
-      .enable((increments[index] != 2'd0) | rst),
+      .enable((increments[index] != 2'd0) | rst_count[index / 3]),
       .test_enable(test_scan_en),
       .gated_clk(counter_clock)
     );
 
     always_ff @(posedge counter_clock) begin
-      if (rst) begin
+      if (rst_count[index / 3]) begin
         value <= '0;
       end else begin
         value <= incremented;

@@ -24,9 +24,22 @@ module prx_lane_ex
 
   // FORWARD
   // The loop fields have a register copy of their own, which feeds the forward mux and nothing else.
+  // The forward select and the escape have several register copies, so that no select drives the whole record.
   loop_t carried;
+  logic [3:0] carried_escape;
   loop_t state;
+  logic [31:0] crc_in;
+  logic [13:0] length_in;
+  logic [3:0] escape;
   assign state = ex_record.forward ? carried : ex_record.state;
+  assign crc_in = ex_record.forward_copy[0] ? carried.crc : ex_record.state.crc;
+  assign length_in = ex_record.forward_copy[1] ? carried.length : ex_record.state.length;
+
+  always_comb begin
+    for (int copy = 0; copy < 4; copy++) begin
+      escape[copy] = ex_record.forward_copy[copy] ? carried_escape[copy] : ex_record.escape_copy[copy];
+    end
+  end
 
   // QUEUE ROOM
   // Entries at the edge before this word's push, counting the word now in WB and one pop per edge.
@@ -57,8 +70,8 @@ module prx_lane_ex
   logic [4:0][31:0] advanced32;
   always_comb begin
     for (int bytes = 0; bytes < 5; bytes++) begin
-      advanced16[bytes] = apply(ADVANCE16[bytes], state.crc);
-      advanced32[bytes] = apply(ADVANCE32[bytes], state.crc);
+      advanced16[bytes] = apply(ADVANCE16[bytes], crc_in);
+      advanced32[bytes] = apply(ADVANCE32[bytes], crc_in);
     end
   end
 
@@ -79,32 +92,31 @@ module prx_lane_ex
   logic [31:0] head_crc;
   assign crc0 = pick(advanced16, advanced32, ex_record.head0.bytes, wide, ex_record.head0.crc);
   assign crc1 = pick(advanced16, advanced32, ex_record.head1.bytes, wide, ex_record.head1.crc);
-  assign head_crc = state.escape ? crc1 : crc0;
+  assign head_crc = escape[0] ? crc1 : crc0;
 
   // LENGTH
   logic [13:0] length0;
   logic [13:0] length1;
   logic violate0;
   logic violate1;
-  assign length0 = saturate({1'b0, state.length} + {12'h0, ex_record.head0.bytes});
-  assign length1 = saturate({1'b0, state.length} + {12'h0, ex_record.head1.bytes});
-  assign violate0 = $signed({1'b0, state.length}) > $signed(ex_record.head0.limit);
-  assign violate1 = $signed({1'b0, state.length}) > $signed(ex_record.head1.limit);
+  assign length0 = saturate({1'b0, length_in} + {12'h0, ex_record.head0.bytes});
+  assign length1 = saturate({1'b0, length_in} + {12'h0, ex_record.head1.bytes});
+  assign violate0 = $signed({1'b0, length_in}) > $signed(ex_record.head0.limit);
+  assign violate1 = $signed({1'b0, length_in}) > $signed(ex_record.head1.limit);
+
+  logic short0;
+  logic short1;
+  assign short0 = $signed({1'b0, length_in}) < $signed(ex_record.head0.floor);
+  assign short1 = $signed({1'b0, length_in}) < $signed(ex_record.head1.floor);
 
   // CASE SELECT
   head_t head;
   logic [13:0] head_length;
   logic violation;
   always_comb begin
-    if (state.escape) begin
-      head = ex_record.head1;
-      head_length = length1;
-      violation = violate1;
-    end else begin
-      head = ex_record.head0;
-      head_length = length0;
-      violation = violate0;
-    end
+    head = escape[2] ? ex_record.head1 : ex_record.head0;
+    head_length = escape[3] ? length1 : length0;
+    violation = escape[1] ? violate1 : violate0;
   end
 
   // PARTIAL WORD MERGE
@@ -260,7 +272,7 @@ module prx_lane_ex
     result.word_a = word_a;
     result.word_b = word_b;
     result.close_crc = head_crc;
-    result.close_length = head_length;
+    result.close_short = escape[1] ? short1 : short0;
 
     result.update.spare = '0;
     result.update.max_select = ex_record.settings.max_select;
@@ -307,6 +319,7 @@ module prx_lane_ex
   always_ff @(posedge stage_clock) begin
     wb_record <= result;
     carried <= loop_of(result.update);
+    carried_escape <= {4{result.update.escape}};
   end
 
   // An owed abort is only ever found in hunt, so it never competes with a head word.

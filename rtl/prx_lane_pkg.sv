@@ -31,6 +31,7 @@ package prx_lane_pkg;
     logic aborted;         // the first flag is escaped
     logic escape;          // escape out when the word has no flag
     logic [14:0] limit;    // signed; a length above it breaks the maximum
+    logic [14:0] floor;    // signed; a length below it closes under the minimum
   } head_t;
 
   // Tail: the frame opened by the last flag of the word.
@@ -59,6 +60,8 @@ package prx_lane_pkg;
     logic command_write;
     logic enabled;         // path enable before a configuration write
     logic forward;         // previous word in EX is of the same path
+    logic [3:0] forward_copy;   // copies of forward for the CRC, length, head and spare selects
+    logic [3:0] escape_copy;    // copies of state.escape, one for each select
     loop_t state;
     logic [42:0] history;  // history after this word
     config_t settings;
@@ -101,7 +104,7 @@ package prx_lane_pkg;
     out_word_t word_a;
     out_word_t word_b;
     logic [31:0] close_crc;
-    logic [13:0] close_length;
+    logic close_short;     // the closing frame is below the minimum length
   } ex_wb_t;
 
   // CONTEXT FIELDS

@@ -110,8 +110,13 @@ module prx_lane_pre
 
   head_t head0;
   head_t head1;
-  assign head0 = scan_head(line, 1'b0, settings.crc32, max_length);
-  assign head1 = scan_head(line, 1'b1, settings.crc32, max_length);
+  // The minimum is compared in EX against the length before the word, like the maximum.
+  always_comb begin
+    head0 = scan_head(line, 1'b0, settings.crc32, max_length);
+    head1 = scan_head(line, 1'b1, settings.crc32, max_length);
+    head0.floor = {1'b0, min_length} - {12'h0, head0.bytes};
+    head1.floor = {1'b0, min_length} - {12'h0, head1.bytes};
+  end
 
   // FRAMES AFTER THE FIRST FLAG
   // Every 0x7E is a flag whatever the escape or hunt state, so the frames behind the first one are common.
@@ -230,6 +235,8 @@ module prx_lane_pre
     next.command_write = word_command & word_command_write;
     next.enabled = word_enabled;
     next.forward = word_forward;
+    next.forward_copy = {4{word_forward}};
+    next.escape_copy = {4{merged.escape}};
     next.state = merged;
     next.history = word_history;
     next.settings = settings;

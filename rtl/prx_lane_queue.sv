@@ -30,7 +30,6 @@ module prx_lane_queue
   logic [1:0] write_pointer;
   queue_entry_t entries [DEPTH];
 
-  assign nonempty = count != 0;
 
   // A single word of slot B takes the first free entry.
   logic push_first;
@@ -44,15 +43,21 @@ module prx_lane_queue
   logic [2:0] pushes;
   assign pushes = {2'b0, push_first} + {2'b0, push_second};
 
+  // The count is kept with a register of its own for nonempty, which lane_wake and the pops read.
+  logic [2:0] count_next;
+  assign count_next = count - {2'b0, nonempty} + pushes;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
+      nonempty <= 1'b0;
     end else begin
       read_pointer <= read_pointer + {1'b0, nonempty};
       write_pointer <= write_pointer + pushes[1:0];
-      count <= count - {2'b0, nonempty} + pushes;
+      count <= count_next;
+      nonempty <= count_next != 3'd0;
     end
   end
 
@@ -124,7 +129,8 @@ module prx_lane_queue
   // The room check in EX keeps the queue within its four entries.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (count - {2'b0, nonempty} + pushes <= 3'(DEPTH));
+      assert (count_next <= 3'(DEPTH));
+      assert (nonempty == (count != 3'd0));
     end
   end
 

@@ -10,7 +10,11 @@ module prx_lane_rd
   input  logic          rd_valid,
   input  logic [7:0]    rd_path,
   input  logic [31:0]   rd_data,
-  input  logic          rd_bank,
+  input  logic [3:0]    rd_bank,
+  input  logic          rd_match_pre,
+  input  logic          rd_match_ex,
+  input  logic          rd_match_wb,
+  input  logic          rd_match_recent,
   input  logic          rd_command,
   input  logic          rd_command_write,
   input  logic [3:0]    rd_command_data,
@@ -19,15 +23,9 @@ module prx_lane_rd
   input  logic [127:0]  b_read_data,
 
   // newer words, newest first (the word in PRE is this module's own output)
-  input  logic          ex_valid,
-  input  logic [7:0]    ex_path,
   input  logic [42:0]   ex_history,
   input  config_t       ex_settings,
-  input  logic          wb_valid,
-  input  logic [7:0]    wb_path,
   input  context_t      wb_context,
-  input  logic          recent_valid,
-  input  logic [7:0]    recent_path,
   input  context_t      recent_context,
 
   output logic          word_valid,
@@ -47,18 +45,23 @@ module prx_lane_rd
 
   // READ DATA
   context_t read_context;
-  assign read_context = rd_bank ? b_read_data : a_read_data;
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      read_context[32 * quarter +: 32] = rd_bank[quarter] ? b_read_data[32 * quarter +: 32]
+                                                          : a_read_data[32 * quarter +: 32];
+    end
+  end
 
   // MATCHES
-  // Path compares finish while the macros are still reading.
+  // The path compares are made a stage earlier, in TAG.
   logic match_pre;
   logic match_ex;
   logic match_wb;
   logic match_recent;
-  assign match_pre = word_valid && word_path == rd_path;
-  assign match_ex = ex_valid && ex_path == rd_path;
-  assign match_wb = wb_valid && wb_path == rd_path;
-  assign match_recent = recent_valid && recent_path == rd_path;
+  assign match_pre = rd_match_pre;
+  assign match_ex = rd_match_ex;
+  assign match_wb = rd_match_wb;
+  assign match_recent = rd_match_recent;
 
   // HISTORY AND CONFIGURATION
   logic [42:0] history_in;

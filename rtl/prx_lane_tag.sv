@@ -4,6 +4,7 @@ module prx_lane_tag (
   input  logic          clk_lane,
   input  logic          clock_on,       // the lane gate passes the next edge
   input  logic          rst,
+  input  logic [1:0]    rst_table,      // copies of rst for the live and enable tables
   input  logic          test_scan_en,
 
   // word from IN
@@ -22,6 +23,14 @@ module prx_lane_tag (
   input  logic          bist_active,
   input  logic          bist_clear,
 
+  // newer words, for the forwarding matches of the next stage
+  input  logic          word_valid,
+  input  logic [7:0]    word_path,
+  input  logic          ex_valid,
+  input  logic [7:0]    ex_path,
+  input  logic          wb_valid,
+  input  logic [7:0]    wb_path,
+
   // write-back from WB
   input  logic          write_valid,
   input  logic [7:0]    write_path,
@@ -38,7 +47,11 @@ module prx_lane_tag (
   output logic          rd_valid,
   output logic [7:0]    rd_path,
   output logic [31:0]   rd_data,
-  output logic          rd_bank,
+  output logic [3:0]    rd_bank,         // four copies of the live bank, each selects 32 bits
+  output logic          rd_match_pre,    // a newer update of the path is in PRE when this one is in RD
+  output logic          rd_match_ex,
+  output logic          rd_match_wb,
+  output logic          rd_match_recent,
   output logic          rd_command,
   output logic          rd_command_write,
   output logic [3:0]    rd_command_data,
@@ -153,7 +166,7 @@ module prx_lane_tag (
 
   prx_lane_table u_live (
     .clk(clk_lane),
-    .rst(rst),
+    .rst(rst_table[0]),
     .test_scan_en(test_scan_en),
     .clear(bist_clear),
     .write(flip_valid),
@@ -165,7 +178,7 @@ module prx_lane_tag (
 
   prx_lane_table u_enable (
     .clk(clk_lane),
-    .rst(rst),
+    .rst(rst_table[1]),
     .test_scan_en(test_scan_en),
     .clear(bist_clear),
     .write(command_go & slot_write),
@@ -195,7 +208,11 @@ module prx_lane_tag (
   always_ff @(posedge data_clock) begin
     rd_path <= path;
     rd_data <= in_data;
-    rd_bank <= live_bank;
+    rd_bank <= {4{live_bank}};
+    rd_match_pre <= rd_valid && rd_path == path;
+    rd_match_ex <= word_valid && word_path == path;
+    rd_match_wb <= ex_valid && ex_path == path;
+    rd_match_recent <= wb_valid && wb_path == path;
     rd_command <= ~in_valid;
     rd_command_write <= slot_write;
     rd_command_data <= slot_wdata[3:0];

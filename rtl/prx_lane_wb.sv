@@ -10,7 +10,6 @@ module prx_lane_wb
   input  logic          wb_valid,
   input  ex_wb_t        wb_record,
 
-  input  logic [13:0]   min_length,
 
   // output queue
   output logic          push_a,
@@ -25,7 +24,6 @@ module prx_lane_wb
 
   // older updates for PRE
   output logic          recent_valid,
-  output logic [7:0]    recent_path,
   output context_t      recent_context,
   output logic          older_valid,
   output context_t      older_context,
@@ -36,6 +34,7 @@ module prx_lane_wb
   output logic [1:0]    abort_count,
   output logic [1:0]    length_count,
   output logic          overflow_count,
+  output logic          count_any,       // every end word and overflow counts somewhere
 
   // commands
   output logic          cmd_done,
@@ -51,7 +50,7 @@ module prx_lane_wb
     end else begin
       fcs_bad = wb_record.close_crc[15:0] != CRC16_RESIDUE[15:0];
     end
-    below_minimum = wb_record.close_length < min_length;
+    below_minimum = wb_record.close_short;
   end
 
   function automatic queue_entry_t entry_of(input out_word_t word, input logic [7:0] path,
@@ -99,6 +98,7 @@ module prx_lane_wb
     abort_count = {1'b0, end_a & status_a[STATUS_ABORT]} + {1'b0, end_b & status_b[STATUS_ABORT]};
     length_count = {1'b0, end_a & status_a[STATUS_LENGTH]} + {1'b0, end_b & status_b[STATUS_LENGTH]};
     overflow_count = wb_valid & wb_record.overflow;
+    count_any = end_a | end_b | overflow_count;
   end
 
   // WRITE-BACK
@@ -133,7 +133,6 @@ module prx_lane_wb
   end
 
   always_ff @(posedge recent_clock) begin
-    recent_path <= wb_record.path;
     recent_context <= wb_record.update;
   end
 
