@@ -169,7 +169,7 @@ For admitted traffic (at most w + 3 output words in every window of w cycles, pe
 APB registers
 -------------
 
-The completer has no wait states. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are registered in the setup phase and valid in the access phase.
+The completer registers the APB inputs first, so every transfer has exactly one wait state. ``apb_pready`` is low in the first cycle of the access phase and high in the second, and ``apb_prdata`` and ``apb_pslverr`` are registered and valid with it.
 While the APB side is in reset, or still leaving it, ``apb_pready`` is low, so a transfer that starts then waits until the reset has ended and then completes normally.
 A write applies the bytes that ``apb_pstrb`` enables. An address that is not in the table reads zero and ends with PSLVERR. Writes to read-only registers are ignored without error.
 

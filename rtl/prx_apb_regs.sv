@@ -49,6 +49,13 @@ module prx_apb_regs #(
   localparam logic [11:0] ADDR_RESULT3 = 12'h02C;
 
   logic link_reset;
+  logic bus_select;
+  logic bus_enable;
+  logic bus_write;
+  logic [11:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic [3:0] bus_strobe;
+  logic ready_seen;
   logic served;
   logic serve;
   logic finish;
@@ -79,13 +86,33 @@ module prx_apb_regs #(
   logic bist_clk;
   logic read_clk;
 
+  // BUS INPUTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_select <= 1'b0;
+      bus_enable <= 1'b0;
+    end else begin
+      bus_select <= apb_psel;
+      bus_enable <= apb_penable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_write <= apb_pwrite;
+    bus_addr <= apb_paddr;
+    bus_wdata <= apb_pwdata;
+    bus_strobe <= apb_pstrb;
+  end
+
   // TRANSFER
-  // A transfer is served once, in its setup phase or, after a reset, as soon
-  // as the link is up again; pready then ends its access phase.
+  // Decode works on the registered bus, so every transfer has one wait state.
+  // A transfer is served once, as soon as its select is seen with the link
+  // up, and it ends when the registered bus shows the access cycle that had
+  // pready high. A transfer that starts during a reset waits for the link.
   assign link_reset = rst || apb_reset_request || apb_reset_held || apb_reset_held_seen_sync;
-  assign serve = apb_psel && !served && !link_reset;
-  assign finish = apb_psel && apb_penable && served;
-  assign write_access = serve && apb_pwrite;
+  assign serve = bus_select && !served && !link_reset;
+  assign finish = bus_select && bus_enable && ready_seen;
+  assign write_access = serve && bus_write;
 
   always_ff @(posedge clk) begin
     if (link_reset) begin
@@ -97,13 +124,21 @@ module prx_apb_regs #(
     end
   end
 
-  assign apb_pready = served;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apb_pready <= 1'b0;
+      ready_seen <= 1'b0;
+    end else begin
+      apb_pready <= serve;
+      ready_seen <= apb_pready;
+    end
+  end
 
   // ADDRESS DECODE
   always_comb begin
     address_known = 1'b1;
     read_data = 32'd0;
-    case (apb_paddr)
+    case (bus_addr)
       ADDR_ID: begin
         read_data = {16'h5052, 8'd0, 8'(LANES)};
       end
@@ -141,33 +176,30 @@ module prx_apb_regs #(
   end
 
   // RESPONSE
+  // Read data is valid only with pready, so it has no reset.
   prx_clock_gate u_read_gate (
     .clk(clk),
-    .enable(serve || rst),
+    .enable(serve),
     .test_enable(test_scan_en),
     .gated_clk(read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (rst) begin
-      apb_prdata <= 32'd0;
-    end else begin
-      apb_prdata <= apb_pwrite ? 32'd0 : read_data;
-    end
+    apb_prdata <= bus_write ? 32'd0 : read_data;
   end
 
   always_ff @(posedge clk) begin
-    if (link_reset || finish) begin
+    if (rst) begin
       apb_pslverr <= 1'b0;
-    end else if (serve) begin
-      apb_pslverr <= !address_known || refuse;
+    end else begin
+      apb_pslverr <= serve && (!address_known || refuse);
     end
   end
 
   // COMMAND TARGET AND DATA
   prx_clock_gate u_target_gate (
     .clk(clk),
-    .enable((write_access && apb_paddr == ADDR_CMD_TARGET) || rst),
+    .enable((write_access && bus_addr == ADDR_CMD_TARGET) || rst),
     .test_enable(test_scan_en),
     .gated_clk(target_clk)
   );
@@ -176,18 +208,18 @@ module prx_apb_regs #(
     if (rst) begin
       cmd_target <= 12'd0;
     end else begin
-      if (apb_pstrb[0]) begin
-        cmd_target[7:0] <= apb_pwdata[7:0];
+      if (bus_strobe[0]) begin
+        cmd_target[7:0] <= bus_wdata[7:0];
       end
-      if (apb_pstrb[1]) begin
-        cmd_target[11:8] <= apb_pwdata[11:8];
+      if (bus_strobe[1]) begin
+        cmd_target[11:8] <= bus_wdata[11:8];
       end
     end
   end
 
   prx_clock_gate u_wdata_gate (
     .clk(clk),
-    .enable((write_access && apb_paddr == ADDR_CMD_WDATA) || rst),
+    .enable((write_access && bus_addr == ADDR_CMD_WDATA) || rst),
     .test_enable(test_scan_en),
     .gated_clk(wdata_clk)
   );
@@ -197,8 +229,8 @@ module prx_apb_regs #(
       cmd_wdata <= 32'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (apb_pstrb[b]) begin
-          cmd_wdata[8*b +: 8] <= apb_pwdata[8*b +: 8];
+        if (bus_strobe[b]) begin
+          cmd_wdata[8*b +: 8] <= bus_wdata[8*b +: 8];
         end
       end
     end
@@ -206,27 +238,22 @@ module prx_apb_regs #(
 
   // COMMAND ISSUE
   // CMD_OP starts a command only when its operation byte is written.
-  assign issue_request = write_access && apb_paddr == ADDR_CMD_OP && apb_pstrb[0];
+  assign issue_request = write_access && bus_addr == ADDR_CMD_OP && bus_strobe[0];
   assign refuse = issue_request && (busy || core_reset_held_seen || core_reset_held_sync);
   assign issue = issue_request && !refuse;
 
   prx_clock_gate u_command_gate (
     .clk(clk),
-    .enable(issue || rst),
+    .enable(issue),
     .test_enable(test_scan_en),
     .gated_clk(command_clk)
   );
 
+  // The copy is qualified by the request toggle, so it has no reset.
   always_ff @(posedge command_clk) begin
-    if (rst) begin
-      command_op <= 3'd0;
-      command_target <= 12'd0;
-      command_wdata <= 14'd0;
-    end else begin
-      command_op <= apb_pwdata[2:0];
-      command_target <= cmd_target;
-      command_wdata <= cmd_wdata[13:0];
-    end
+    command_op <= bus_wdata[2:0];
+    command_target <= cmd_target;
+    command_wdata <= cmd_wdata[13:0];
   end
 
   // HANDSHAKE
