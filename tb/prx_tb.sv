@@ -2010,19 +2010,29 @@ module prx_tb;
     wait_directed();
     drain_all();
 
-    // An APB reset abandons a context read that waits in a lane with no idle slot. A new command
-    // written once the link is back must end with its own result, even though the abandoned read
-    // completes in the core while the new one is outstanding.
+    // An APB reset abandons a context read that waits in a lane with no idle slot. A context read of
+    // another lane, written once the link is back and held in its own busy lane, must end with its own
+    // result, although the abandoned read completes in the core while the new one is outstanding.
     begin
       slot_t filler;
       int waited;
-      sb.settings[3].max_length[0] = 14'd1234;
-      command(OP_SETTING_WRITE, 3, 2, 1234, result, error);
+      int quiet;
+      context_t value;
+      context_t mask;
+      sb.spread_paths(3, 1, 5, paths_a);
+      quiet = paths_a[0];
+      configure(3, quiet, CONFIG_CRC16_PLAIN);
+      sb.send(3, quiet, {FLAG, 8'hD1, 8'hD2, 8'hD3});
+      wait_directed();
+      drain_all();
       filler.kind = SLOT_WORD;
-      filler.path = 8'(disabled_path(4, 17));
       filler.data = {FLAG, 8'h55, 8'h66, FLAG};
+      filler.path = 8'(disabled_path(4, 17));
       repeat (1500)
         sb.directed[4].push_back(filler);
+      filler.path = 8'(disabled_path(3, 17));
+      repeat (1500)
+        sb.directed[3].push_back(filler);
       wait_cycles(2);
       command_start(OP_PATH_READ, 4, disabled_path(4, 90), 0, slverr);
       wait_cycles(60);
@@ -2033,22 +2043,24 @@ module prx_tb;
       apb_presetn = 1;
       apb_expect(ADDR_STATUS, 0, 32'h1, "busy after APB reset with a command held in its lane");
       wait_cycles(300);
-      command_start(OP_SETTING_READ, 3, 2, 0, slverr);
+      value = sb.models[3][quiet].context_value();
+      mask = sb.models[3][quiet].context_mask();
+      command_start(OP_PATH_READ, 3, quiet, 0, slverr);
       if (slverr)
-        sb.fail("setting read refused after APB reset");
+        sb.fail("context read refused after APB reset");
       wait_cycles(100);
       sb.directed[4] = {};
+      wait_cycles(200);
+      sb.directed[3] = {};
       command_wait(status);
-      apb_read(ADDR_RESULT0, rdata);
-      if (status[STATUS_ERROR] || rdata !== 32'd1234)
-        sb.fail($sformatf("setting read after an abandoned context read gave %08h (error %0d), expected %08h", rdata,
-                       status[STATUS_ERROR], 32'd1234));
-      waited = 0;
-      while (sb.expected[4].size() > 0 && waited < 100) begin
-        wait_cycles(1);
-        waited++;
+      for (int i = 0; i < 4; i++) begin
+        apb_read(result_address(i), rdata);
+        result[32*i +: 32] = rdata;
       end
-      check_settings(3);
+      if (status[STATUS_ERROR] || ((result ^ value) & mask) !== '0)
+        sb.fail($sformatf("context read after an abandoned one gave %032h (error %0d), expected %032h under mask %032h",
+                       result, status[STATUS_ERROR], value, mask));
+      drain_all();
     end
 
     // a core reset with the synchronizers bypassed, as in scan mode
