@@ -102,7 +102,9 @@ foreach inst $macros {
   if {$bank eq "a"} {
     place_macro -macro_name $name -location [list $tile_x $y] -orientation MY
   } else {
-    set x [snap_down [expr {$tile_x + $tile_width - $macro_width}] 0.054]
+    # Banks of neighbouring tiles meet back to back with at least one M4 space between
+    # them: 0.02 um apart, their M4 obstructions broke the spacing rule.
+    set x [snap_down [expr {$tile_x + $tile_width - $macro_width - $macro_spacing}] 0.054]
     place_macro -macro_name $name -location [list $x $y] -orientation R0
   }
 }

@@ -35,6 +35,7 @@ set core_margin 2.16                 ;# die edge to core, on both row and M4 gri
 set tile_x_grid 0.432                ;# site and M5 pitch
 set tile_y_grid 2.16                 ;# row and M4 pitch
 set macro_halo 1.08
+set macro_spacing 0.048              ;# least gap between banks, one M4 pitch
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set shared_density 0.55              ;# fill of the shared logic's own region
