@@ -3,9 +3,12 @@ include tools/tools.mk
 THREADS ?= 8
 LANES ?= 8
 BUILD ?= build/prx
-RTL ?= rtl/prx_pkg.sv $(filter-out rtl/prx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR ?= rtl
+RTL ?= $(RTL_DIR)/prx_pkg.sv $(filter-out $(RTL_DIR)/prx_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC ?= constraints/func.sdc
 FLOW_HOME ?= /opt/orfs/flow
+GDS_MERGE = klayout -zz -r flow/gds.py
+CONGESTION_PICTURE = klayout -zz -r flow/congestion.py
 
 export THREADS LANES SDC FLOW_HOME
 export RESULTS = $(BUILD)
@@ -13,14 +16,21 @@ export NETLIST = $(BUILD)/synth/prx.v
 
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: all synth floorplan pdn scan place ci versions clean FORCE
-all: place
+.PHONY: all synth floorplan pdn scan place cts groute route final gds ci versions clean FORCE
+all: gds
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 scan: $(BUILD)/3_scan_swap.odb
 place: $(BUILD)/4_place.odb $(BUILD)/4_place.png $(BUILD)/reports/scan_trace.txt
+cts: $(BUILD)/5_cts.odb $(BUILD)/reports/clock_5_cts.txt
+groute: $(BUILD)/6_global_route.odb $(BUILD)/congestion.png
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/final.def $(BUILD)/final.png $(BUILD)/reports/clock_final.txt
+gds: $(BUILD)/final.gds
+
+CLOSING = $(FLOW_COMMON) flow/closing.tcl
 
 # INPUT HASHES
 # A stage's .inputs file holds the hashes of its inputs and settings, and is
@@ -39,6 +49,15 @@ $(eval $(call inputs,3_scan_swap,$(BUILD)/2_pdn.odb $(SDC) $(FLOW_COMMON) flow/s
 $(eval $(call inputs,4_place,$(BUILD)/3_scan_swap.odb $(SDC) $(FLOW_COMMON) flow/place.tcl,LANES=$(LANES) THREADS=$(THREADS)))
 $(eval $(call inputs,trace_scan,$(BUILD)/4_place.odb $(FLOW_COMMON) flow/trace_scan.tcl,LANES=$(LANES)))
 $(eval $(call inputs,picture,$(BUILD)/4_place.def flow/picture.tcl flow/settings.tcl tools/tools.mk,))
+$(eval $(call inputs,5_cts,$(BUILD)/4_place.odb $(SDC) $(CLOSING) flow/cts.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,clock_5_cts,$(BUILD)/5_cts.odb $(SDC) $(CLOSING) flow/clock_report.tcl,LANES=$(LANES)))
+$(eval $(call inputs,clock_final,$(BUILD)/final.def $(SDC) $(CLOSING) flow/clock_report.tcl,LANES=$(LANES)))
+$(eval $(call inputs,6_global_route,$(BUILD)/5_cts.odb $(SDC) $(CLOSING) flow/global_route.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,congestion,$(BUILD)/6_global_route.def flow/congestion.py,))
+$(eval $(call inputs,7_route,$(BUILD)/6_global_route.odb $(SDC) $(CLOSING) flow/route.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,final,$(BUILD)/7_route.odb $(SDC) $(CLOSING) flow/finish.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,final_picture,$(BUILD)/final.def flow/picture.tcl flow/settings.tcl tools/tools.mk,))
+$(eval $(call inputs,gds,$(BUILD)/final.def flow/gds.py flow/settings.tcl,))
 
 # STAGES
 $(NETLIST): $(BUILD)/synth.inputs
@@ -64,6 +83,39 @@ $(BUILD)/reports/scan_trace.txt: $(BUILD)/trace_scan.inputs
 $(BUILD)/4_place.png: $(BUILD)/picture.inputs
 	DEF=$(BUILD)/4_place.def IMAGE=$@ $(PICTURE)
 	$(call SHRINK,$@)
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
+	$(call LAYOUT,cts)
+
+$(BUILD)/reports/clock_5_cts.txt: $(BUILD)/clock_5_cts.inputs
+	STAGE=5_cts $(call LAYOUT,clock_report)
+
+$(BUILD)/reports/clock_final.txt: $(BUILD)/clock_final.inputs
+	STAGE=final SPEF=$(BUILD)/final.spef $(call LAYOUT,clock_report)
+
+$(BUILD)/6_global_route.odb: $(BUILD)/6_global_route.inputs
+	$(call LAYOUT,global_route)
+
+$(BUILD)/6_global_route.def: $(BUILD)/6_global_route.odb
+
+$(BUILD)/congestion.png: $(BUILD)/congestion.inputs
+	DEF=$(BUILD)/6_global_route.def REPORT=$(BUILD)/reports/congestion.rpt IMAGE=$@ \
+	  $(CONGESTION_PICTURE) > $(BUILD)/logs/congestion.log 2>&1
+
+$(BUILD)/7_route.odb: $(BUILD)/7_route.inputs
+	$(call LAYOUT,route)
+
+$(BUILD)/final.def: $(BUILD)/final.inputs
+	$(call LAYOUT,finish)
+
+$(BUILD)/final.spef: $(BUILD)/final.def
+
+$(BUILD)/final.png: $(BUILD)/final_picture.inputs
+	DEF=$(BUILD)/final.def IMAGE=$@ $(PICTURE)
+	$(call SHRINK,$@)
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	FLOW_HOME=$(FLOW_HOME) DEF=$(BUILD)/final.def GDS=$@ $(GDS_MERGE) > $(BUILD)/logs/gds.log 2>&1
 
 ci:
 	bash scripts/ci.sh
