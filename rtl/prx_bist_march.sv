@@ -69,9 +69,6 @@ module prx_bist_march (
       bist_clear <= 1'b0;
       bist_select <= 1'b0;
       mem_access <= 1'b0;
-      mem_write <= 1'b0;
-      mem_addr <= 8'd0;
-      mem_data <= 1'b0;
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
     end else if (!bist_enable) begin
@@ -147,11 +144,13 @@ module prx_bist_march (
   always_ff @(posedge clk) begin
     if (rst) begin
       check <= 1'b0;
-      check_value <= 1'b0;
     end else begin
       check <= mem_access && !mem_write;
-      check_value <= mem_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    check_value <= mem_data;
   end
 
   always_ff @(posedge clk) begin
