@@ -101,6 +101,7 @@ $(BUILD)/6_global_route.def: $(BUILD)/6_global_route.odb
 $(BUILD)/congestion.png: $(BUILD)/congestion.inputs
 	DEF=$(BUILD)/6_global_route.def REPORT=$(BUILD)/reports/congestion.rpt IMAGE=$@ \
 	  $(CONGESTION_PICTURE) > $(BUILD)/logs/congestion.log 2>&1
+	$(call SHRINK,$@)
 
 $(BUILD)/7_route.odb: $(BUILD)/7_route.inputs
 	$(call LAYOUT,route)

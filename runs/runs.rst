@@ -1,0 +1,71 @@
+Layout runs
+===========
+
+Each run that decided something has a record of its own in this folder. Setup is at SS with the 5% late derate, hold at FF, both from the last stage reached. Area is cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - router violations
+     - area
+   * - 001 first placement
+     - e4a6ca5
+     - placement
+     - -256 ps
+     - -32.6 ns
+     - not timed
+     - not routed
+     - not routed
+     - 64.7%
+   * - 002 lanes in their tiles
+     - e4a6ca5
+     - placement
+     - -118 ps
+     - -38.9 ns
+     - not timed
+     - not routed
+     - not routed
+     - 65%
+   * - 003 clock tree, then route
+     - e4a6ca5
+     - detailed route
+     - -296 ps (global route)
+     - -768.5 ns (global route)
+     - +2.6 ps (global route)
+     - none
+     - 5, and 2,190 among cells
+     - 66%
+   * - 004 routed, x1 clock gates
+     - 8734766
+     - GDS
+     - +13.5 ps
+     - 0
+     - +0.3 ps
+     - none
+     - 0
+     - not kept
+   * - 004 routed, x2 LVT clock gates
+     - 8734766
+     - GDS
+     - +11.9 ps
+     - 0
+     - +2.1 ps
+     - none
+     - 0
+     - 65%
+   * - 004 routed, x2 LVT clock gates
+     - 8e53296
+     - GDS
+     - +4.3 ps
+     - 0
+     - +3.8 ps
+     - none
+     - 0
+     - 66%
