@@ -2104,7 +2104,9 @@ module prx_tb;
   endtask
 
   // With +sram_fault naming one bank, BIST must fail there alone. After it, the lane of a faulty bank B
-  // takes only words that meet no other word in the pipeline, so every access goes to bank A.
+  // takes only words that meet no other word in the pipeline, so every access goes to bank A. The lane
+  // of a faulty bank A keeps off the path whose context sits at the model's stuck address.
+  localparam int FAULT_ADDRESS = 8'h2A;
   int fault_lane = -1;
   int fault_bank = 0;
 
@@ -2207,8 +2209,11 @@ module prx_tb;
     for (int l = 0; l < LANES; l++) begin
       sb.spread_paths(l, 2, 8, paths_a);
       configure_lane(l, paths_a, 0, 1);
+      foreach (paths_a[i])
+        if (l == fault_lane && paths_a[i] == FAULT_ADDRESS)
+          sb.fail("a path of the faulty lane sits at the stuck address");
       if (l == fault_lane)
-        sb.use_paths(l, paths_a, fault_bank ? TRAFFIC_SPARSE : TRAFFIC_NONE, FRAMES_SHORT);
+        sb.use_paths(l, paths_a, fault_bank ? TRAFFIC_SPARSE : TRAFFIC_LINE, FRAMES_SHORT);
       else
         sb.use_paths(l, paths_a, TRAFFIC_LINE, FRAMES_LONG);
     end
@@ -2218,7 +2223,7 @@ module prx_tb;
     sb.stop_traffic();
     drain_all();
     if (fault_lane >= 0) begin
-      if (sb.sram_reads[fault_lane][1] + sb.sram_writes[fault_lane][1] != bank_b_before)
+      if (fault_bank == 1 && sb.sram_reads[fault_lane][1] + sb.sram_writes[fault_lane][1] != bank_b_before)
         sb.fail($sformatf("traffic on lane %0d reached bank B after the failed BIST", fault_lane));
       if (sb.words_out[fault_lane] == out_before)
         sb.fail($sformatf("lane %0d gave no words after the failed BIST", fault_lane));
