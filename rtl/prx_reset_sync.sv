@@ -32,7 +32,20 @@ module prx_reset_sync (
     rst_q <= !reset_n_sync || hold_count != 3'd0;
   end
 
-  // scan mode takes the pin directly
-  assign rst = test_mode ? !async_reset_n : rst_q;
+  // SCAN BYPASS
+  // The bypass is a kit AND cell of its own, so that test_mode at 0 holds its
+  // output at a constant and timing and the crossing search see the pin cut
+  // off from every flop; synthesis had merged a plain mux into later logic.
+  logic reset_request;
+  logic bypass;
+  assign reset_request = !async_reset_n;
+
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A(test_mode),
+    .B(reset_request),
+    .Y(bypass)
+  );
+
+  assign rst = bypass | (rst_q && !test_mode);
 
 endmodule
