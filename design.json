@@ -66,7 +66,7 @@
       "+test=random +seed=2",
       "+test=commands",
       "+test=resets",
-      "+test=bist",
+      "+test=bist +sram_fault=gen_lane[5].u_lane.u_mem.u_bank_b",
       "+test=overflow",
       "+test=wake",
       "+test=directed"
