@@ -6,17 +6,18 @@ BUILD ?= build/prx
 RTL_DIR ?= rtl
 RTL ?= $(RTL_DIR)/prx_pkg.sv $(filter-out $(RTL_DIR)/prx_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 FLOW_HOME ?= /opt/orfs/flow
 GDS_MERGE = klayout -zz -r flow/gds.py
 CONGESTION_PICTURE = klayout -zz -r flow/congestion.py
 
-export THREADS LANES SDC FLOW_HOME
+export THREADS LANES SDC SHIFT_SDC FLOW_HOME
 export RESULTS = $(BUILD)
 export NETLIST = $(BUILD)/synth/prx.v
 
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: all synth floorplan pdn scan place cts groute route final gds ci versions clean FORCE
+.PHONY: all synth floorplan pdn scan place cts groute shift_hold route final gds ci versions clean FORCE
 all: gds
 
 synth: $(NETLIST)
@@ -27,10 +28,11 @@ place: $(BUILD)/4_place.odb $(BUILD)/4_place.png $(BUILD)/reports/scan_trace.txt
 cts: $(BUILD)/5_cts.odb $(BUILD)/reports/clock_5_cts.txt
 groute: $(BUILD)/6_global_route.odb $(BUILD)/congestion.png
 route: $(BUILD)/7_route.odb
+shift_hold: $(BUILD)/6_shift_hold.odb
 final: $(BUILD)/final.def $(BUILD)/final.png $(BUILD)/reports/clock_final.txt
 gds: $(BUILD)/final.gds
 
-CLOSING = $(FLOW_COMMON) flow/closing.tcl
+CLOSING = $(FLOW_COMMON) flow/closing.tcl $(wildcard constraints/*.sdc)
 
 # INPUT HASHES
 # A stage's .inputs file holds the hashes of its inputs and settings, and is
@@ -54,7 +56,8 @@ $(eval $(call inputs,clock_5_cts,$(BUILD)/5_cts.odb $(SDC) $(CLOSING) flow/clock
 $(eval $(call inputs,clock_final,$(BUILD)/final.def $(SDC) $(CLOSING) flow/clock_report.tcl,LANES=$(LANES)))
 $(eval $(call inputs,6_global_route,$(BUILD)/5_cts.odb $(SDC) $(CLOSING) flow/global_route.tcl,THREADS=$(THREADS)))
 $(eval $(call inputs,congestion,$(BUILD)/6_global_route.def flow/congestion.py,))
-$(eval $(call inputs,7_route,$(BUILD)/6_global_route.odb $(SDC) $(CLOSING) flow/route.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,6_shift_hold,$(BUILD)/6_global_route.odb $(SHIFT_SDC) $(CLOSING) flow/shift_hold.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,7_route,$(BUILD)/6_shift_hold.odb $(SDC) $(CLOSING) flow/route.tcl,THREADS=$(THREADS)))
 $(eval $(call inputs,final,$(BUILD)/7_route.odb $(SDC) $(CLOSING) flow/finish.tcl,THREADS=$(THREADS)))
 $(eval $(call inputs,final_picture,$(BUILD)/final.def flow/picture.tcl flow/settings.tcl tools/tools.mk,))
 $(eval $(call inputs,gds,$(BUILD)/final.def flow/gds.py flow/settings.tcl,))
@@ -102,6 +105,9 @@ $(BUILD)/congestion.png: $(BUILD)/congestion.inputs
 	DEF=$(BUILD)/6_global_route.def REPORT=$(BUILD)/reports/congestion.rpt IMAGE=$@ \
 	  $(CONGESTION_PICTURE) > $(BUILD)/logs/congestion.log 2>&1
 	$(call SHRINK,$@)
+
+$(BUILD)/6_shift_hold.odb: $(BUILD)/6_shift_hold.inputs
+	$(call LAYOUT,shift_hold)
 
 $(BUILD)/7_route.odb: $(BUILD)/7_route.inputs
 	$(call LAYOUT,route)

@@ -28,8 +28,11 @@ set rcx_rules $platform/rcx_patterns.rules
 set route_least_slack -30           ;# ps at global route, below which detailed routing waits
 set route_time_limit 1800           ;# s of detailed routing; a clean route took 30
 
-# Both corners, and the SDC as it reads once the tree is built
-proc open_corners {name {tree_built 1}} {
+# Both corners, and a mode's SDC as it reads once the tree is built
+proc open_corners {name {tree_built 1} {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC)
+  }
   define_corners {*}$::corners
   foreach corner $::corners {
     foreach file [corner_libraries $corner] {
@@ -38,7 +41,7 @@ proc open_corners {name {tree_built 1}} {
   }
   read_db $::results/$name.odb
   set ::clock_tree_built $tree_built
-  read_sdc $::env(SDC)
+  read_sdc $sdc
   set_wire_values
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells

@@ -383,6 +383,9 @@ foreach region [$block getRegions] {
 }
 
 # REPAIR
+# Every port that switches gets a buffer of its own. Without it, seven inputs met logic
+# straight from the pin (apb_psel, apb_penable, apb_presetn, lane_valid[2] and others).
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement

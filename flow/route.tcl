@@ -4,14 +4,14 @@ source [file join [file dirname [info script]] closing.tcl]
 # The detailed route takes most of the flow's time, so it starts only on a global route
 # whose setup is nearly met; the global route itself stops on overflow. ROUTE_ANYWAY
 # gives the reason to route a design that misses.
-open_corners 6_global_route
+open_corners 6_shift_hold
 estimate_parasitics -global_routing
 set worst [sta::worst_slack -max]
 if {$worst < $route_least_slack} {
   if {![info exists ::env(ROUTE_ANYWAY)]} {
-    error [format "setup misses by %.0f ps at global route" $worst]
+    error [format "setup misses by %.0f ps at global route" [expr {-$worst}]]
   }
-  puts [format "setup misses by %.0f ps at global route, routed anyway: %s" $worst $::env(ROUTE_ANYWAY)]
+  puts [format "setup misses by %.0f ps at global route, routed anyway: %s" [expr {-$worst}] $::env(ROUTE_ANYWAY)]
 }
 
 # ROUTE
