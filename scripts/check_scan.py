@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+# Run as: SIMULATE="..." python3 scripts/check_scan.py NETLIST CHAIN_REPORT --out FOLDER
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
+BENCH = ["tb/fakeram_256x128.sv", "tb/prx_scan_tb.sv"]
+TIME_LIMIT_S = 600
+
+
+def chain_lengths(path):
+    """Chain number and flop count from the stitch report or the scan trace."""
+    lengths = {}
+    with open(path) as report:
+        header = report.readline().split()
+        if header[:2] != ["chain", "clock"] and header[:2] != ["chain", "flops"]:
+            raise ValueError(f"{path}: unknown header {' '.join(header)}")
+        column = 2 if header[1] == "clock" else 1
+        for line in report:
+            words = line.split()
+            if not words:
+                continue
+            if len(words) <= column or not words[0].isdigit() or not words[column].isdigit():
+                raise ValueError(f"{path}: line not understood: {line.rstrip()}")
+            lengths[int(words[0])] = int(words[column])
+    return lengths
+
+
+# Cell models at the other thresholds are the kit's RVT models under the other names.
+# The copy lies in the build folder and leaves out the shared primitives.
+def threshold_models(folder, out, suffix):
+    path = os.path.join(out, f"cells_{suffix}.v")
+    with open(path, "w") as models:
+        for name in KIT_MODELS:
+            with open(os.path.join(folder, name)) as source:
+                text = source.read()
+            text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.S | re.M)
+            models.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", text))
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("chains")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", 8)))
+    args = parser.parse_args()
+
+    command = shlex.split(os.environ.get("SIMULATE", ""))
+    if not command:
+        print("FAIL scan: SIMULATE names no simulator command")
+        return 2
+    try:
+        lengths = chain_lengths(args.chains)
+    except (OSError, ValueError) as error:
+        print(f"FAIL scan: {error}")
+        return 2
+    expected = 2 * args.lanes + 2
+    print(f"read {args.chains}: " + ", ".join(f"{chain}:{length}" for chain, length in sorted(lengths.items())))
+    if sorted(lengths) != list(range(expected)):
+        print(f"FAIL scan: the report lists chains {sorted(lengths)}, not 0 to {expected - 1}")
+        return 2
+
+    # MODELS AND FILES
+    folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+    os.makedirs(args.out, exist_ok=True)
+    try:
+        files = [os.path.join(folder, name) for name in KIT_MODELS]
+        files += [threshold_models(folder, args.out, suffix) for suffix in ("L", "SL")]
+    except OSError as error:
+        print(f"FAIL scan: {error}")
+        return 2
+    files += [BENCH[0], args.netlist, BENCH[1]]
+    for path in files:
+        if not os.path.isfile(path):
+            print(f"FAIL scan: missing {path}")
+            return 2
+
+    # SIMULATION
+    plusargs = [f"+length{chain}={length}" for chain, length in sorted(lengths.items())]
+    log = os.path.join(args.out, "scan.log")
+    print(f"simulating {args.netlist}, log in {log}")
+    try:
+        run = subprocess.run(command + ["prx_scan_tb"] + files + plusargs, capture_output=True,
+                             text=True, timeout=TIME_LIMIT_S)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        print(f"FAIL scan: {error}")
+        return 2
+    with open(log, "w") as file:
+        file.write(run.stdout + run.stderr)
+    lines = (run.stdout + run.stderr).splitlines()
+    for line in lines:
+        if line.startswith("chain ") or "SCAN CHECK" in line:
+            print(line)
+    passed = run.returncode == 0 and any(line.startswith("SCAN CHECK PASS") for line in lines) \
+        and not any("FAIL" in line or "rror" in line for line in lines)
+    if not passed:
+        print(f"FAIL scan: simulation exit {run.returncode}, see {log}")
+        return 1
+    print(f"pass scan: {expected} chains shift their pattern after exactly their length")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
