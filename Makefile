@@ -124,6 +124,47 @@ $(BUILD)/final.png: $(BUILD)/final_picture.inputs
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	FLOW_HOME=$(FLOW_HOME) DEF=$(BUILD)/final.def GDS=$@ $(GDS_MERGE) > $(BUILD)/logs/gds.log 2>&1
 
+# CHECKS OF THE ROUTED DESIGN
+# They read the files of $(BUILD) as they are and build nothing, so a missing file fails.
+CHECKS = check_slvt check_gating check_clock check_scan check_x
+CHECKS_OUT = build/checks/$(notdir $(BUILD))
+.PHONY: checks checks_bad_cases $(CHECKS)
+
+checks:
+	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+check_slvt:
+	python3 scripts/check_slvt.py $(BUILD)/final.def
+
+check_gating:
+	python3 scripts/check_gating.py $(BUILD)/final.v
+
+check_clock:
+	python3 scripts/check_clock.py $(BUILD)
+
+check_scan:
+	SIMULATE="$(SIMULATE)" python3 scripts/check_scan.py $(BUILD)/final.v $(BUILD)/reports/scan_chains.txt \
+	  --out $(CHECKS_OUT)/scan
+
+check_x:
+	SIMULATE="$(SIMULATE)" python3 scripts/check_x.py --out $(CHECKS_OUT)/x
+
+# Each case must fail its check with exit 1 (a miss, not a check that cannot run) and print the text given
+define expect_miss
+	@mkdir -p build/checks/cases
+	@$(2) > build/checks/cases/$(1).out 2>&1; status=$$?; cat build/checks/cases/$(1).out; \
+	  [ $$status -eq 1 ] && grep -qF '$(3)' build/checks/cases/$(1).out
+endef
+
+checks_bad_cases:
+	$(call expect_miss,slvt,python3 scripts/check_slvt.py tests/cases/slvt_over.def,FAIL slvt: 4 of 10 cells are SLVT)
+	$(call expect_miss,gating,python3 scripts/check_gating.py tests/cases/gating_ungated.v,FAIL gating: 25.0% of flops)
+	$(call expect_miss,clock,python3 scripts/check_clock.py tests/cases/clock_late,FAIL clock: insertion 391.2 ps in 3)
+	$(call expect_miss,scan,SIMULATE="$(SIMULATE)" python3 scripts/check_scan.py $(BUILD)/final.v \
+	  tests/cases/scan_chain5_long.txt --out build/checks/cases/scan,chain  5  length 1262  known after 1261 shifts)
+	$(call expect_miss,x,SIMULATE="$(SIMULATE)" python3 scripts/check_x.py --out build/checks/cases/x \
+	  --design tests/cases/x_pready_unreset.sv,x_unknown_cycles 400)
+
 ci:
 	bash scripts/ci.sh
 
