@@ -64,5 +64,15 @@ bad_case() {
 }
 step floorplan-bad-case bad_case
 
+# CHECKS OF THE ROUTED DESIGN
+# The last routed run, which the steps above do not build.
+routed_build=${CI_ROUTED_BUILD:-build/pnr}
+step slvt make check_slvt BUILD="$routed_build"
+step gating make check_gating BUILD="$routed_build"
+step clock-tree make check_clock BUILD="$routed_build"
+step scan-shift make check_scan BUILD="$routed_build"
+step x-reset make check_x BUILD="$routed_build"
+step checks-bad-cases make checks_bad_cases BUILD="$routed_build"
+
 echo "$passed passed, $failed failed"
 [ "$unlisted" -eq 0 ]
