@@ -6,6 +6,9 @@ import re
 import shlex
 import subprocess
 import sys
+from collections import defaultdict
+
+from check_gating import default_lefs, pin_directions, read_netlist
 
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
@@ -29,6 +32,54 @@ def chain_lengths(path):
             if len(words) <= column or not words[0].isdigit() or not words[column].isdigit():
                 raise ValueError(f"{path}: line not understood: {line.rstrip()}")
             lengths[int(words[0])] = int(words[column])
+    return lengths
+
+
+# Each link is followed through repeaters to the next SI pin or to the scan output.
+def traced_lengths(netlist, chains):
+    directions = pin_directions(default_lefs())
+    cells, aliases, _ = read_netlist(netlist)
+    loads = defaultdict(list)
+    for name, (master, pins) in cells.items():
+        for pin, nets in pins.items():
+            if directions.get((master, pin)) == "INPUT":
+                for net in nets:
+                    loads[net].append((name, master, pin))
+    for target, value in aliases:
+        loads[value].append(("assign", target, None))
+
+    # breadth first, since repair leaves repeaters on a link that also feed logic
+    def next_stop(net):
+        front = [net]
+        for _ in range(32):
+            following = []
+            for net in front:
+                if net.startswith("test_scan_out["):
+                    return "port", net
+                for name, master, pin in loads[net]:
+                    if name == "assign":
+                        following.append(master)
+                    elif pin == "SI":
+                        return "flop", name
+                    elif pin == "A" and re.match(r"(BUF|HB\d|INV|CKINV)", master):
+                        following.append(cells[name][1]["Y"][0])
+            if not following:
+                break
+            front = following
+        return "end", net
+
+    lengths = {}
+    for chain in range(chains):
+        net = f"test_scan_in[{chain}]"
+        flops = 0
+        while flops <= len(cells):
+            kind, stop = next_stop(net)
+            if kind == "flop":
+                flops += 1
+                net = cells[stop][1]["QN"][0]
+                continue
+            lengths[chain] = flops if stop == f"test_scan_out[{chain}]" else f"ends at {stop}"
+            break
     return lengths
 
 
@@ -68,6 +119,15 @@ def main():
         print(f"FAIL scan: the report lists chains {sorted(lengths)}, not 0 to {expected - 1}")
         return 2
 
+    # LENGTHS IN THE NETLIST
+    try:
+        traced = traced_lengths(args.netlist, expected)
+    except (OSError, KeyError, IndexError) as error:
+        print(f"FAIL scan: netlist trace: {error}")
+        return 2
+    print(f"traced {args.netlist}: " + ", ".join(f"{chain}:{length}" for chain, length in sorted(traced.items())))
+    differ = [chain for chain in lengths if traced[chain] != lengths[chain]]
+
     # MODELS AND FILES
     folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
     os.makedirs(args.out, exist_ok=True)
@@ -101,8 +161,11 @@ def main():
             print(line)
     passed = run.returncode == 0 and any(line.startswith("SCAN CHECK PASS") for line in lines) \
         and not any("FAIL" in line or "rror" in line for line in lines)
+    if differ:
+        print(f"FAIL scan: the netlist and the chain report differ on chains {differ}")
     if not passed:
         print(f"FAIL scan: simulation exit {run.returncode}, see {log}")
+    if differ or not passed:
         return 1
     print(f"pass scan: {expected} chains shift their pattern after exactly their length")
     return 0
