@@ -140,7 +140,10 @@ check_gating:
 	python3 scripts/check_gating.py $(BUILD)/final.v
 
 check_clock:
-	python3 scripts/check_clock.py $(BUILD)
+	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/clock_arrival.txt
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final.spef OUT=$(CHECKS_OUT)/clock_arrival.txt \
+	  openroad -no_init -exit -threads 4 scripts/clock_arrival.tcl > $(CHECKS_OUT)/clock_arrival.log 2>&1
+	python3 scripts/check_clock.py $(BUILD) --arrival $(CHECKS_OUT)/clock_arrival.txt
 
 check_scan:
 	SIMULATE="$(SIMULATE)" python3 scripts/check_scan.py $(BUILD)/final.v $(BUILD)/reports/scan_chains.txt \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Run as: python3 scripts/check_clock.py BUILD_FOLDER
+# Run as: python3 scripts/check_clock.py BUILD_FOLDER [--arrival ARRIVAL_REPORT]
 import argparse
 import hashlib
 import os
@@ -12,6 +12,8 @@ PORT_SPREAD_PS = 30.0
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 ROW = re.compile(rf"^(\S+)\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$")
+CLOCK_ROW = re.compile(rf"^(\S+)\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$")
+CLOCKS = ("clk", "apb_pclk")
 PORTS = re.compile(rf"^port registers (\d+): SS {NUMBER} below and {NUMBER} above their mean")
 
 
@@ -26,6 +28,7 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build")
+    parser.add_argument("--arrival", help="arrival per clock, computed from final.def and final.spef")
     args = parser.parse_args()
     report = os.path.join(args.build, "reports/clock_final.txt")
     inputs = os.path.join(args.build, "clock_final.inputs")
@@ -81,12 +84,41 @@ def main():
     if max(below, above) > PORT_SPREAD_PS:
         misses.append(f"port registers {max(below, above):.1f} ps from their mean, at most {PORT_SPREAD_PS:g}")
 
+    # EVERY CLOCK
+    if args.arrival:
+        try:
+            with open(args.arrival) as file:
+                arrival = [line.split() for line in file][1:]
+        except OSError as error:
+            print(f"FAIL clock: {error}")
+            return 2
+        print(f"read {args.arrival}")
+        print(f"{'clock':<8} {'sinks':>6} {'latest':>8} {'skew':>7}   ps at SS, derated")
+        clocks = {}
+        for words in arrival:
+            match = CLOCK_ROW.match(" ".join(words))
+            if not match:
+                print(f"FAIL clock: line not understood: {' '.join(words)}")
+                return 2
+            clocks[match.group(1)] = [float(value) for value in match.groups()[1:]]
+        if sorted(clocks) != sorted(CLOCKS):
+            print(f"FAIL clock: arrival report has clocks {sorted(clocks)}, not {sorted(CLOCKS)}")
+            return 2
+        for clock, (sinks, low, mean, high, spread) in clocks.items():
+            print(f"{clock:<8} {int(sinks):6d} {high:8.1f} {spread:7.1f}")
+            if high > INSERTION_MAX_PS:
+                misses.append(f"insertion {high:.1f} ps on {clock}, at most {INSERTION_MAX_PS:g}")
+            if spread > SKEW_MAX_PS:
+                misses.append(f"skew {spread:.1f} ps on {clock}, at most {SKEW_MAX_PS:g}")
+
     for miss in misses:
         print(f"FAIL clock: {miss}")
     if misses:
         return 1
-    print(f"pass clock: insertion {rows['all'][3]:.1f} ps, skew {skew:.1f} ps, "
-          f"port registers within {max(below, above):.1f} ps of their mean")
+    print(f"pass clock: core clock insertion {rows['all'][3]:.1f} ps, skew {skew:.1f} ps, "
+          f"port registers within {max(below, above):.1f} ps of their mean"
+          + ("; APB clock insertion {:.1f} ps, skew {:.1f} ps".format(*clocks["apb_pclk"][3:])
+             if args.arrival else "; other clocks not checked"))
     return 0
 
 
