@@ -282,3 +282,100 @@ Full scan uses the kit's scan flip-flops, which have no asynchronous reset, so e
    * - ``bist``
      - ``clk`` 0.714 ns
      - ``test_mode`` = 0, ``test_scan_en`` = 0, ``test_bist_en`` = 1
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with its long edges west and east, sized by the floorplan script at 63% starting utilization, where utilization is the standard-cell area after scan insertion plus the macro area, over the core.
+The script reads the synthesized netlist, counts each flop at the size of its scan twin, and derives the outline, so the figures below follow the netlist of a run (here the routed run of record 004).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - standard cells after scan
+     - synthesized netlist, flops at scan size
+     - 15,330 um2
+   * - SRAM
+     - 16 x 16.72 x 84 um (LEF outline)
+     - 22,472 um2
+   * - core area
+     - (15,330 + 22,472) / 0.63
+     - about 60,000 um2
+   * - core width
+     - sqrt(60,000 / 1.5), three tile columns on the 0.432 um site and M5 grid
+     - 199.584 um (3 x 66.528)
+   * - core height
+     - 1.5 x width, three tile rows on the 2.16 um row and M4 grid
+     - 298.080 um (3 x 99.36)
+   * - die
+     - core plus 2.16 um on each side
+     - 203.904 x 302.400 um
+   * - utilization at the floorplan
+     -
+     - 63.5%
+
+Tiles form a 3 x 3 grid. The southwest tile holds the shared logic and the clock root, beside the APB and test pins on the south edge and the ``clk`` and ``rst_n`` pins at the corner.
+Lanes 0 and 1 fill the rest of the south row, lanes 2 to 4 the middle row and lanes 5 to 7 the north row.
+Each lane tile holds its two banks against its west and east edges, the west bank mirrored, so that both pin columns face the channel between them. That leaves a channel of 66.528 - 2 x 16.72 = 33.1 um, less a 1.08 um halo on each bank, for the lane's logic over the bank height, and 15.4 um of rows above and below the banks.
+A lane's ``lane_`` pins are on the west edge within its row (41 pins a lane on M6, 2.4 um apart) and its ``pkt_`` pins on the east edge within its row (49 pins a lane). Buses cross the other tiles of the row on M5 to M7 over the banks.
+With another lane count the script builds the smallest near-square grid that holds the lanes and the shared tile (4 x 3 at ten lanes) and checks that a tile can hold two banks and a channel.
+
+Each lane's cells are held in their tile during global placement and released before repair, so that repair and clock buffers can go where they are needed. Record 002 gives the effect (23% of a lane's registers in its tile before, over 99% after).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width, pitch
+   * - M1, M2
+     - rails on every row
+     - 0.018 um, 0.54 um
+   * - M5
+     - vertical straps, also taking the banks' M4 supply pins
+     - 0.12 um, 5.4 um
+   * - M6
+     - horizontal straps
+     - 0.288 um, 5.4 um
+   * - M7
+     - vertical straps
+     - 0.544 um, 10.8 um
+   * - M8, M9
+     - mesh under the package bumps, one VDD and one VSS strap per 50 um bump pitch
+     - 1.6 um, 50 um
+
+The vias between M6 and M7 and between M8 and M9 use cut pitches of 0.078 um and 0.114 um, because the default arrays break the cut spacing rules.
+Sign-off feeds each rail at its bumps: 24 VDD and 24 VSS points on M9 where the rail's M9 and M8 straps cross, in the 50 um array with VDD and VSS alternating.
+The static drop limit is 3% at 1.25 times the heaviest workload, which is 2.4% at the workload's own power because the drop is linear in current.
+
+Clock tree
+----------
+
+The core clock's root drives the eight lane gates and the shared gate, which are placed beside it in the southwest tile. Each lane gate's trunk runs to its tile on M6 and M7 with a rule of double width and spacing, and the tile's stage gates and registers hang below it.
+The bank gates sit beside their banks' clock pins on the ungated branch, so each bank is clocked with its tile's registers and not from a separate macro tree.
+
+.. list-table:: Clock budget at SS with the 5% late derate
+   :header-rows: 1
+
+   * - part
+     - budget
+   * - root buffers and lane gate
+     - about 60 ps
+   * - trunk to the farthest tile (about 400 um)
+     - about 190 ps
+   * - tile tree
+     - about 110 ps
+   * - insertion, nominal / with derate
+     - 360 ps / 380 ps
+   * - skew to every register and bank clock pin
+     - 60 ps
+   * - port registers against their mean
+     - 30 ps
+
+The APB clock enters on the south edge and has its own small tree to the APB registers in the shared tile.
