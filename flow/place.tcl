@@ -386,6 +386,22 @@ foreach region [$block getRegions] {
 # Every port that switches gets a buffer of its own. Without it, seven inputs met logic
 # straight from the pin (apb_psel, apb_penable, apb_presetn, lane_valid[2] and others).
 buffer_ports -inputs -outputs
+# Inputs under case analysis are passed over (test_bist_en), and get theirs here.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk apb_pclk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+      -buffer_name port_input -net_name port_input
+  }
+}
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement

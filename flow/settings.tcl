@@ -66,5 +66,6 @@ set scan_stripe 8.64                 ;# height of one serpentine pass
 set place_density 0.70
 set lane_channel 2.16                ;# free strip inside each tile edge
 set owner_fanout 24                  ;# nets above this join no cell to a lane
+set port_buffer_cell BUFx3_ASAP7_75t_L
 set min_routing_layer M2
 set max_routing_layer M7

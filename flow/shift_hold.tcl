@@ -14,7 +14,7 @@ proc missing_hold {} {
   set pins {}
   foreach pin [get_pins -hierarchical {*/D */SI}] {
     set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < 0} {
+    if {$slack ne "" && $slack < $::shift_hold_margin} {
       lappend pins $pin
     }
   }
@@ -22,9 +22,11 @@ proc missing_hold {} {
 }
 
 set shift_hold_buffer BUFx2_ASAP7_75t_R
+# At a target of 0 the estimate left 0.8 ps and sign-off found 3.5 ps missing at FF.
+set shift_hold_margin 5
 global_route -start_incremental
 set added 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set pins [missing_hold]
   if {![llength $pins]} break
   foreach pin $pins {
