@@ -69,3 +69,21 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0
      - 66%
+   * - 005 port buffers, shift step (first try)
+     - 8e53296
+     - GDS
+     - -6.6 ps, -32.2 ps on rst_n
+     - -287 ps
+     - +3.7 ps
+     - none
+     - 0
+     - 66%
+   * - 005 port buffers for every input, shift step at 5 ps
+     - 8e53296
+     - GDS
+     - +0.8 ps
+     - 0
+     - +2.3 ps
+     - none
+     - 0
+     - 66%
