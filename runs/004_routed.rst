@@ -3,7 +3,7 @@ Routed design and GDS
 
 We took the design from synthesis to GDS with ``make gds final THREADS=8 BUILD=build/pnr``, on the RTL of two commits: 8734766 (lane command slot, local reset, no reset on data registers) and 8e53296 (lane timing and APB registers on top of it).
 The RTL came from ``git archive`` of each commit into the build folder (``RTL_DIR``), so that edits in the working tree did not reach the run.
-The picture of the routed design is ``runs/prx_routed.png``, a copy of ``final.png`` as the final target makes it, and the crowded gcells of the global route are in ``runs/prx_congestion.png`` (``congestion.png``).
+The picture of the routed design, ``runs/prx_routed.png``, is a copy of ``final.png`` as the final target makes it, and the crowded gcells of the global route are drawn in ``runs/prx_congestion.png`` (``congestion.png``). Both now show the last layout of record 005, which differs from these only by port and shift-hold buffers.
 
 Stages
 ------
@@ -154,7 +154,7 @@ GDS
 Not checked
 -----------
 
-- No sign-off run was made on this layout. Slack is our own extraction's.
+- Sign-off's slack and electrical checks on the 8e53296 layout are in record 005. The other figures here are our own extraction's.
 - Hold at FF has 2 to 4 ps in hand, less than the 5 ps margin asked of the repair.
 - The shift and BIST modes were not timed in the flow.
 - IR drop was not analysed, and the full DRC deck and LVS were not run.
