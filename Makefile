@@ -168,6 +168,19 @@ checks_bad_cases:
 	$(call expect_miss,x,SIMULATE="$(SIMULATE)" python3 scripts/check_x.py --out build/checks/cases/x \
 	  --design tests/cases/x_pready_unreset.sv,x_unknown_cycles 400)
 
+# POWER OF THE ROUTED DESIGN
+# The idle, partial and full bench runs on the routed netlist, and power at TT from their activity
+POWER_OUT = build/power/$(notdir $(BUILD))
+POWER_THREADS ?= 4
+.PHONY: power power_bad_cases
+
+power:
+	python3 scripts/power_ratio.py run --design $(BUILD) --out $(POWER_OUT) --threads $(POWER_THREADS)
+
+power_bad_cases:
+	$(call expect_miss,power_idle,python3 scripts/power_ratio.py check tests/cases/power_idle_high.rpt,MISS power_idle  17% of full)
+	$(call expect_miss,power_sram,python3 scripts/power_ratio.py check tests/cases/power_sram_idle.rpt,MISS sram_idle  lane_3_bank_B 2)
+
 ci:
 	bash scripts/ci.sh
 

@@ -73,6 +73,7 @@ step clock-tree make check_clock BUILD="$routed_build"
 step scan-shift make check_scan BUILD="$routed_build"
 step x-reset make check_x BUILD="$routed_build"
 step checks-bad-cases make checks_bad_cases BUILD="$routed_build"
+step power-bad-cases make power_bad_cases
 
 echo "$passed passed, $failed failed"
 [ "$unlisted" -eq 0 ]

@@ -1,0 +1,523 @@
+#!/usr/bin/env python3
+
+import argparse
+import concurrent.futures
+import glob
+import gzip
+import hashlib
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+WORKLOADS = ("idle", "partial", "full")
+LIMITS = {"idle": 0.15, "partial": 0.38}
+MACRO = "fakeram_256x128"
+MACRO_ACCESSED_MW = 4.0
+MACRO_DESELECTED_MW = 0.2
+LEAST_ANNOTATED = 0.95
+SIMULATION_TIMEOUT_S = 1800
+
+
+class PowerError(Exception):
+    pass
+
+
+def flow_home():
+    home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    if not os.path.isdir(home):
+        raise PowerError(f"FLOW_HOME {home} not found")
+    return home
+
+
+def liberty_files(corner):
+    folder = os.path.join(flow_home(), "platforms/asap7/lib/NLDM")
+    files = []
+    for vt in ("RVT", "LVT"):
+        for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
+            found = sorted(glob.glob(f"{folder}/asap7sc7p5t_{group}_{vt}_{corner}_nldm_*.lib*"))
+            if len(found) != 1:
+                raise PowerError(f"expected one {group} {vt} {corner} library in {folder}, found {len(found)}")
+            files.append(found[0])
+    return files
+
+
+# CELL MODELS
+# Models come from the Liberty functions of the cells that the netlist uses, so both
+# threshold flavours simulate alike. Clock gates take the project's latch model.
+
+def netlist_cells(netlist):
+    cells = set()
+    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+    with open(netlist) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
+                cells.add(match.group(1))
+    if not cells:
+        raise PowerError(f"no cell instances found in {netlist}")
+    return cells
+
+
+def read_liberty_cells(files, wanted):
+    cells = {}
+    for path in files:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+                if match:
+                    name = match.group(1)
+                    cell = {"pins": {}, "ff": None, "gate": False} if name in wanted else None
+                    if cell is not None:
+                        cells[name] = cell
+                    pin = None
+                    continue
+                if cell is None:
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+                if match:
+                    pin = cell["pins"].setdefault(match.group(1), {})
+                    continue
+                match = re.match(r"\s*ff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    cell["ff"] = {"state": match.group(1), "inverse": match.group(2)}
+                    continue
+                match = re.match(r"\s*(direction|function|clocked_on|next_state)\s*:\s*\"?([^\";]*)\"?\s*;", line)
+                if match:
+                    key, value = match.groups()
+                    if key in ("clocked_on", "next_state"):
+                        cell["ff"][key] = value
+                    elif pin is not None:
+                        pin[key] = value
+                    continue
+                if "clock_gating_integrated_cell" in line:
+                    cell["gate"] = True
+    return cells
+
+
+def verilog_expression(function):
+    if "'" in function:
+        raise PowerError(f"cannot convert Liberty function {function}")
+    return function.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+def write_models(netlist, out_dir):
+    used = netlist_cells(netlist)
+    library = read_liberty_cells(liberty_files("TT"), used)
+    with open(os.path.join(ROOT, "tb/icg_model.sv")) as handle:
+        gate_model = handle.read()
+    if "ICGx1_ASAP7_75t_R" not in gate_model:
+        raise PowerError("tb/icg_model.sv does not define ICGx1_ASAP7_75t_R")
+
+    text = []
+    for name in sorted(used):
+        if name == MACRO:
+            continue
+        if name not in library and re.match(r"(DECAP|FILLER|TAPCELL)", name):
+            text.append(f"module {name};\nendmodule")
+            continue
+        if name not in library:
+            raise PowerError(f"cell {name} of the netlist is in no TT library")
+        cell = library[name]
+        if cell["gate"]:
+            text.append(gate_model.replace("ICGx1_ASAP7_75t_R", name))
+            continue
+        inputs = sorted(p for p, v in cell["pins"].items() if v.get("direction") == "input")
+        outputs = sorted(p for p, v in cell["pins"].items() if v.get("direction") == "output")
+        ports = outputs + inputs
+        text.append(f"module {name} ({', '.join(ports)});")
+        for port in outputs:
+            text.append(f"  output {port};")
+        for port in inputs:
+            text.append(f"  input {port};")
+        if cell["ff"]:
+            ff = cell["ff"]
+            text.append(f"  reg {ff['state']};")
+            text.append(f"  wire {ff['inverse']} = ~{ff['state']};")
+            text.append(f"  always @(posedge {ff['clocked_on']}) {ff['state']} <= {verilog_expression(ff['next_state'])};")
+        for port in outputs:
+            function = cell["pins"][port].get("function")
+            if function is None and name.startswith("TIELO"):
+                function = "1'b0"
+            elif function is None and name.startswith("TIEHI"):
+                function = "1'b1"
+            elif function is None:
+                raise PowerError(f"output {port} of {name} has no function")
+            else:
+                function = verilog_expression(function)
+            text.append(f"  assign {port} = {function};")
+        text.append("endmodule")
+    path = os.path.join(out_dir, "cells.v")
+    with open(path, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    return path, len(used)
+
+
+# SIMULATION
+
+def run_logged(command, log, timeout, cwd=ROOT, env=None):
+    start = time.time()
+    with open(log, "w") as handle:
+        handle.write(" ".join(command) + "\n")
+        handle.flush()
+        try:
+            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd,
+                                    timeout=timeout, env=env).returncode
+        except subprocess.TimeoutExpired:
+            raise PowerError(f"{command[0]} timed out after {timeout} s, see {log}")
+    if status != 0:
+        raise PowerError(f"{command[0]} exited {status}, see {log}")
+    return time.time() - start
+
+
+def simulation_netlist(netlist, out_dir):
+    # Verilog keeps instance and net names apart, but the simulator refuses an instance
+    # named like a net, so such instances get a suffix in the simulated copy. Nets keep
+    # their names, and the activity is recorded on nets.
+    with open(netlist) as handle:
+        text = handle.read()
+    nets = set(re.findall(r"^\s*(?:wire|input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", text, re.M))
+    instance = re.compile(r"^(\s*[A-Za-z_]\w*\s+)(\\\S+|[A-Za-z_]\w*)(\s*\()", re.M)
+    renamed = []
+
+    def rename(match):
+        if match.group(2) in nets and not match.group(1).strip() in ("module", "input", "output", "wire"):
+            renamed.append(match.group(2))
+            return match.group(1) + match.group(2) + "_cell" + match.group(3)
+        return match.group(0)
+
+    text = instance.sub(rename, text)
+    path = os.path.join(out_dir, "netlist.v")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path, renamed
+
+
+def build_simulation(netlist, rtl_dir, out_dir, threads):
+    models, cell_types = write_models(netlist, out_dir)
+    netlist, renamed = simulation_netlist(netlist, out_dir)
+    if renamed:
+        print(f"renamed for the simulator: {len(renamed)} instances named like nets ({', '.join(renamed[:4])})")
+    package = os.path.join(rtl_dir, "prx_pkg.sv")
+    sram = os.path.join(ROOT, "tb/fakeram_256x128.sv")
+    for path in (package, sram, netlist):
+        if not os.path.isfile(path):
+            raise PowerError(f"missing {path}")
+    obj = os.path.join(out_dir, "obj")
+    sources = [package, os.path.join(ROOT, "tb/prx_model.sv"), os.path.join(ROOT, "tb/prx_tb.sv"),
+               sram, models, netlist, os.path.join(ROOT, "tests/power_top.sv")]
+    command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "power_top",
+               "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-TIMESCALEMOD", "--timescale", "1ns/1ps", "-Mdir", obj,
+               ] + sources
+    binary = os.path.join(obj, "Vpower_top")
+
+    # The build is kept while its sources and command are unchanged
+    digest = hashlib.sha256(" ".join(command).encode())
+    for path in sources:
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
+    stamp = os.path.join(out_dir, "build.sha256")
+    if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == digest.hexdigest():
+        return binary, cell_types, renamed, 0.0
+    if os.path.exists(stamp):
+        os.remove(stamp)
+    seconds = run_logged(command, os.path.join(out_dir, "build.log"), 3600,
+                         env=dict(os.environ, OPT_FAST="-O1", OPT_SLOW="-O0", OPT_GLOBAL="-O1"))
+    if not os.path.isfile(binary):
+        raise PowerError(f"the simulator left no {binary}")
+    with open(stamp, "w") as handle:
+        handle.write(digest.hexdigest())
+    return binary, cell_types, renamed, seconds
+
+
+def read_run_log(log, workload, whole_run):
+    with open(log) as handle:
+        lines = handle.read().splitlines()
+    errors = [line for line in lines if line.startswith("ERROR") or "BENCH FAIL" in line]
+    if errors:
+        raise PowerError(f"{workload} run failed: {errors[0]} (see {log})")
+    if whole_run and "BENCH PASS" not in lines:
+        raise PowerError(f"{workload} run ended without BENCH PASS (see {log})")
+    result = {"enables": {}, "window_enables": {}, "window": {}}
+    for line in lines:
+        match = re.match(r"POWER_WINDOW (start|end) ([0-9.]+) ns (\d+) cycle", line)
+        if match:
+            result["window"][match.group(1)] = (float(match.group(2)), int(match.group(3)))
+        match = re.match(r"SRAM_ENABLES (\S+) (\d+)$", line)
+        if match:
+            result["enables"][macro_name(match.group(1))] = int(match.group(2))
+        match = re.match(r"SRAM_WINDOW_ENABLES (\S+) (\d+)$", line)
+        if match:
+            result["window_enables"][macro_name(match.group(1).rsplit(".", 1)[0])] = int(match.group(2))
+    if set(result["window"]) != {"start", "end"}:
+        raise PowerError(f"{workload} run printed no activity window (see {log})")
+    if len(result["enables"]) != 16 or len(result["window_enables"]) != 16:
+        raise PowerError(f"{workload} run gave {len(result['enables'])} SRAM counts and "
+                         f"{len(result['window_enables'])} window counts, expected 16 (see {log})")
+    return result
+
+
+def window_activity(raw, trace, window_ps, renamed):
+    # The simulator's SAIF counts toggles from $dumpvars on, but its DURATION and T0 run
+    # from time zero, so the time before the window is taken off both.
+    with open(raw) as handle:
+        text = handle.read()
+    match = re.search(r"\(DURATION (\d+)\)", text)
+    timescale = re.search(r"\(TIMESCALE 1ps\)", text)
+    if not match or not timescale:
+        raise PowerError(f"{raw} has no DURATION or a timescale other than 1ps")
+    duration = int(match.group(1))
+    start = duration - window_ps
+    if not 0 <= start < duration:
+        raise PowerError(f"{raw} lasts {duration} ps, shorter than its window of {window_ps} ps")
+
+    def shift(found):
+        return f"(T0 {max(int(found.group(1)) - start, 0)})"
+
+    text = text.replace(match.group(0), f"(DURATION {window_ps})", 1)
+    text = re.sub(r"\(T0 (\d+)\)", shift, text)
+    for name in renamed:
+        text = text.replace(f"(INSTANCE {name.lstrip(chr(92))}_cell\n", f"(INSTANCE {name.lstrip(chr(92))}\n")
+
+    # Packages come out as further top instances, which the SAIF reader refuses
+    kept = []
+    skipping = False
+    for line in text.splitlines():
+        top = re.match(r"^ \(INSTANCE (\S+)", line)
+        if top and top.group(1) != "power_top":
+            skipping = True
+        if not skipping:
+            kept.append(line)
+        elif line == " )":
+            skipping = False
+    text = "\n".join(kept) + "\n"
+    with open(trace, "w") as handle:
+        handle.write(text)
+
+
+def simulate(binary, renamed, workload, out_dir):
+    raw = os.path.join(out_dir, f"{workload}.raw.saif")
+    trace = os.path.join(out_dir, f"{workload}.saif")
+    for path in (raw, trace):
+        if os.path.exists(path):
+            os.remove(path)
+    seconds = 0.0
+    runs = {}
+    for kind, plusargs in (("window", [f"+power_trace={raw}"]), ("bench", [])):
+        log = os.path.join(out_dir, f"{workload}.{kind}.log")
+        seconds += run_logged([binary, f"+test={workload}", "+verilator+rand+reset+0"] + plusargs, log,
+                              SIMULATION_TIMEOUT_S)
+        runs[kind] = read_run_log(log, workload, kind == "bench")
+    if not os.path.isfile(raw) or os.path.getsize(raw) == 0:
+        raise PowerError(f"{workload} run wrote no activity file {raw}")
+
+    window = runs["window"]["window"]
+    if window != runs["bench"]["window"]:
+        raise PowerError(f"{workload}: the traced run and the whole run have different windows")
+    window_ps = round((window["end"][0] - window["start"][0]) * 1000)
+    window_activity(raw, trace, window_ps, renamed)
+    return {"trace": trace, "seconds": seconds, "enables": runs["bench"]["enables"],
+            "window_enables": runs["bench"]["window_enables"],
+            "window_cycles": window["end"][1] - window["start"][1], "window_ns": window_ps / 1000}
+
+
+def macro_name(path):
+    match = re.search(r"gen_lane\[(\d+)\]\.u_lane\.u_mem\.u_bank_([ab])", path)
+    if not match:
+        raise PowerError(f"unexpected SRAM instance {path}")
+    return f"lane {match.group(1)} bank {match.group(2).upper()}"
+
+
+# POWER
+
+def measure(workload, simulation, design, out_dir):
+    report = os.path.join(out_dir, f"{workload}.power.rpt")
+    env = dict(os.environ, POWER_NETLIST=design["netlist"], POWER_SPEF=design["spef"],
+               POWER_SAIF=simulation["trace"], POWER_SCOPE="power_top/bench/dut", POWER_REPORT=report,
+               FLOW_HOME=flow_home(), SDC="constraints/func.sdc")
+    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1",
+               os.path.join(ROOT, "scripts/power_ratio.tcl")]
+    run_logged(command, os.path.join(out_dir, f"{workload}.openroad.log"), 3600, env=env)
+    return read_power_report(report)
+
+
+def read_power_report(path):
+    if not os.path.isfile(path):
+        raise PowerError(f"no power report {path}")
+    groups = {}
+    sources = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 6 and fields[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+                try:
+                    groups[fields[0]] = float(fields[4])
+                except ValueError:
+                    raise PowerError(f"unreadable power line in {path}: {line.strip()}")
+            match = re.match(r"^(\w+)\s+(\d+)$", line.strip())
+            if match:
+                sources[match.group(1)] = int(match.group(2))
+    missing = [g for g in ("Sequential", "Combinational", "Clock", "Macro", "Total") if g not in groups]
+    if missing:
+        raise PowerError(f"power report {path} lacks {', '.join(missing)}")
+    if "saif" not in sources or "unannotated" not in sources:
+        raise PowerError(f"power report {path} gives no annotated pin count")
+    annotated = sources["saif"] / sum(sources.values())
+    return {"groups": groups, "cells_mw": (groups["Total"] - groups["Macro"]) * 1e3, "annotated": annotated}
+
+
+# REPORT AND CHECK
+
+def write_report(path, context, results):
+    lines = [f"design {context['design']}", f"rtl {context['rtl']}", f"commit {context['commit']}",
+             f"corner TT, activity from the simulator over each run's window", ""]
+    lines.append(f"{'workload':<10}{'cycles':>8}{'cells mW':>11}{'seq mW':>9}{'comb mW':>9}{'clock mW':>10}"
+                 f"{'annotated':>11}{'SRAM mW':>9}")
+    for workload in WORKLOADS:
+        result = results[workload]
+        groups = result["groups"]
+        lines.append(f"{workload:<10}{result['window_cycles']:>8}{result['cells_mw']:>11.3f}"
+                     f"{groups['Sequential'] * 1e3:>9.3f}{groups['Combinational'] * 1e3:>9.3f}"
+                     f"{groups['Clock'] * 1e3:>10.3f}{result['annotated'] * 100:>10.1f}%"
+                     f"{result['sram_mw']:>9.2f}")
+    lines.append("")
+    for workload in WORKLOADS:
+        lines.append(f"power {workload} {results[workload]['cells_mw']:.4f} mW")
+    for workload in WORKLOADS:
+        lines.append(f"annotated {workload} {results[workload]['annotated'] * 100:.2f}%")
+    lines.append("")
+    lines.append(f"{'SRAM':<14}" + "".join(f"{w + ' run':>12}{w + ' window':>15}" for w in WORKLOADS))
+    for macro in sorted(results["idle"]["enables"]):
+        lines.append(f"{macro:<14}" + "".join(f"{results[w]['enables'][macro]:>12}{results[w]['window_enables'][macro]:>15}"
+                                               for w in WORKLOADS))
+    lines.append("")
+    for workload in WORKLOADS:
+        for macro in sorted(results[workload]["window_enables"]):
+            lines.append(f"enables {workload} window {macro.replace(' ', '_')} {results[workload]['window_enables'][macro]}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def check_report(path):
+    power = {}
+    annotated = {}
+    window = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"power (\w+) ([-0-9.eE+]+) mW$", line.strip())
+            if match:
+                power[match.group(1)] = float(match.group(2))
+            match = re.match(r"annotated (\w+) ([-0-9.eE+]+)%$", line.strip())
+            if match:
+                annotated[match.group(1)] = float(match.group(2)) / 100
+            match = re.match(r"enables (\w+) window (\S+) (\d+)$", line.strip())
+            if match:
+                window[(match.group(1), match.group(2))] = int(match.group(3))
+    missing = [w for w in WORKLOADS if w not in power or w not in annotated]
+    if missing:
+        raise PowerError(f"{path} has no power or annotation line for {', '.join(missing)}")
+    if power["full"] <= 0:
+        raise PowerError(f"{path}: full-load power {power['full']} mW is not positive")
+    if not any(key[0] == "idle" for key in window):
+        raise PowerError(f"{path} has no SRAM enable counts of the idle window")
+
+    failures = []
+    for workload in WORKLOADS:
+        if annotated[workload] < LEAST_ANNOTATED:
+            failures.append(f"activity: {workload} annotates {annotated[workload]:.1%} of pins, "
+                            f"{LEAST_ANNOTATED:.0%} needed")
+    ratios = {}
+    for workload, limit in LIMITS.items():
+        ratios[workload] = power[workload] / power["full"]
+        verdict = "pass" if ratios[workload] <= limit else "FAIL"
+        print(f"{verdict} power_{workload}: {power[workload]:.3f} mW, {ratios[workload]:.1%} of full "
+              f"({power['full']:.3f} mW), {limit:.0%} allowed")
+        if verdict == "FAIL":
+            failures.append(f"power_{workload}  {ratios[workload]:.0%} of full, {limit:.0%} allowed")
+    busy = {macro: count for (workload, macro), count in window.items() if workload == "idle" and count}
+    if busy:
+        failures.append("sram_idle  " + ", ".join(f"{m} {c}" for m, c in sorted(busy.items()))
+                        + " enables in the idle window, none allowed")
+    else:
+        print("pass sram_idle: no SRAM enabled in the idle window")
+    return failures
+
+
+def design_context(design_dir, rtl_dir):
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
+                            text=True).stdout.strip() or "unknown"
+    return {"design": design_dir, "rtl": rtl_dir, "commit": commit}
+
+
+def run(arguments):
+    design_dir = arguments.design
+    design = {"netlist": os.path.join(design_dir, "final.v"), "spef": os.path.join(design_dir, "final.spef")}
+    for path in design.values():
+        if not os.path.isfile(path):
+            raise PowerError(f"missing {path}")
+    rtl_dir = arguments.rtl_dir or (os.path.join(design_dir, "rtl")
+                                    if os.path.isfile(os.path.join(design_dir, "rtl/prx_pkg.sv")) else "rtl")
+    out_dir = arguments.out
+    os.makedirs(out_dir, exist_ok=True)
+
+    binary, cell_types, renamed, seconds = build_simulation(design["netlist"], rtl_dir, out_dir, arguments.threads)
+    print(f"simulator build: {cell_types} cell types, {seconds:.0f} s")
+
+    results = {}
+    workers = max(1, min(arguments.threads, len(WORKLOADS)))
+    with concurrent.futures.ThreadPoolExecutor(workers) as pool:
+        simulations = dict(zip(WORKLOADS, pool.map(lambda w: simulate(binary, renamed, w, out_dir), WORKLOADS)))
+        for workload, simulation in simulations.items():
+            print(f"{workload}: {simulation['window_cycles']} cycles in the window, simulated in "
+                  f"{simulation['seconds']:.0f} s")
+        powers = dict(zip(WORKLOADS, pool.map(lambda w: measure(w, simulations[w], design, out_dir), WORKLOADS)))
+    for workload in WORKLOADS:
+        results[workload] = {**simulations[workload], **powers[workload]}
+        cycles = results[workload]["window_cycles"]
+        results[workload]["sram_mw"] = sum(
+            MACRO_ACCESSED_MW * count / cycles + MACRO_DESELECTED_MW * (1 - count / cycles)
+            for count in results[workload]["window_enables"].values())
+
+    report = os.path.join(out_dir, "power_ratio.rpt")
+    write_report(report, design_context(design_dir, rtl_dir), results)
+    with open(report) as handle:
+        print(handle.read(), end="")
+    return report
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    run_parser = commands.add_parser("run")
+    run_parser.add_argument("--design", default="build/prx")
+    run_parser.add_argument("--rtl-dir")
+    run_parser.add_argument("--out", default="build/power")
+    run_parser.add_argument("--threads", type=int, default=4)
+    check_parser = commands.add_parser("check")
+    check_parser.add_argument("report")
+    arguments = parser.parse_args()
+
+    try:
+        report = run(arguments) if arguments.command == "run" else arguments.report
+        if not os.path.isfile(report):
+            raise PowerError(f"no report {report}")
+        failures = check_report(report)
+    except PowerError as error:
+        print(f"ERROR {error}")
+        return 2
+    except (OSError, ValueError, KeyError) as error:
+        print(f"ERROR {type(error).__name__}: {error}")
+        return 2
+    for failure in failures:
+        print(f"MISS {failure}")
+    print("POWER FAIL" if failures else "POWER PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
