@@ -439,12 +439,19 @@ def check_report(path):
               f"({power['full']:.3f} mW), {limit:.0%} allowed")
         if verdict == "FAIL":
             failures.append(f"power_{workload}  {ratios[workload]:.0%} of full, {limit:.0%} allowed")
-    busy = {macro: count for (workload, macro), count in window.items() if workload == "idle" and count}
-    if busy:
-        failures.append("sram_idle  " + ", ".join(f"{m} {c}" for m, c in sorted(busy.items()))
-                        + " enables in the idle window, none allowed")
-    else:
-        print("pass sram_idle: no SRAM enabled in the idle window")
+    # The partial run sends words on the last two lanes only, so the other lanes' banks stay deselected
+    quiet_lanes = {"idle": range(0, 8), "partial": range(0, 6)}
+    for workload, lanes in quiet_lanes.items():
+        names = [f"lane_{lane}_bank_{bank}" for lane in lanes for bank in "AB"]
+        absent = [name for name in names if (workload, name) not in window]
+        if absent and workload == "idle":
+            raise PowerError(f"{path} lacks idle window counts of {', '.join(absent)}")
+        busy = {name: window[(workload, name)] for name in names if window.get((workload, name))}
+        if busy:
+            failures.append(f"sram_{workload}  " + ", ".join(f"{m} {c}" for m, c in sorted(busy.items()))
+                            + f" enables in the {workload} window on lanes without words, none allowed")
+        elif not absent:
+            print(f"pass sram_{workload}: no SRAM of a lane without words enabled in the {workload} window")
     return failures
 
 
