@@ -3,7 +3,7 @@ Power at idle, partial and full load
 
 We measured the standard-cell power of the routed design at the typical corner (TT) with the activity of three bench runs on the routed netlist: ``idle`` (no words on any lane), ``partial`` (lanes 6 and 7 at line rate, six lanes idle) and ``full`` (all eight lanes at line rate).
 The design is the routed run of the 8e53296 RTL as it lay in ``build/pnr``, whose stage inputs match the layout scripts of 57d1454. Its ``final.v``, ``final.spef`` and ``final.def`` were copied to ``build/power/snapshot/pnr`` first, because that folder is rebuilt by later layout runs.
-The command was ``make power BUILD=build/power/snapshot/pnr`` at c008e4b, and the report is ``build/power/pnr/power_ratio.rpt``.
+The command was ``make power BUILD=build/power/snapshot/pnr`` at 17f0534 (the figures were the same at c008e4b), and the report is ``build/power/pnr/power_ratio.rpt``. It took 11 min 21 s to build the simulation once, 17 to 43 s for each simulation, and about 4 min for each power run in OpenROAD.
 
 Method
 ------
