@@ -17,7 +17,7 @@ export NETLIST = $(BUILD)/synth/prx.v
 
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: all synth floorplan pdn scan place cts groute shift_hold route final gds ci versions clean FORCE
+.PHONY: signoff all synth floorplan pdn scan place cts groute shift_hold route final gds ci versions clean FORCE
 all: gds
 
 synth: $(NETLIST)
@@ -183,6 +183,11 @@ power_bad_cases:
 
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Every stage to GDS, the project's own checks, then the whole sign-off run on that layout.
+signoff: gds checks power
+	signoff run signoff/prx.toml -j $(THREADS) --out $(BUILD)/signoff
 
 versions:
 	@$(TOOL_VERSIONS)

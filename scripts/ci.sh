@@ -7,7 +7,8 @@ export THREADS=${CI_THREADS:-4}
 logs=build/ci
 mkdir -p "$logs"
 placed_def=build/prx/4_place.def
-placed_netlist=build/prx/4_place.v
+routed=build/prx
+routed_netlist=$routed/final.v
 passed=0
 failed=0
 unlisted=0
@@ -36,19 +37,27 @@ step() {
 }
 
 # SOURCES
-step signoff-sources signoff run signoff/prx.toml -j "$THREADS" --only lock,design,bench,mutants
+step signoff-sources signoff run signoff/prx.toml -j "$THREADS" --only lock,design,bench,mutants,coverage
 
 # LAYOUT AT FULL SIZE
-step flow make place
+# Synthesis to GDS through detailed routing, then the routed stage held to no marker and no negative slack.
+step flow make gds
+step routed python3 scripts/check_routed.py "$routed/reports"
+
+routed_bad_case() {
+    python3 scripts/check_routed.py tests/cases/routed_bad
+    [ $? -eq 1 ]
+}
+step routed-bad-case routed_bad_case
 
 # CONSTRAINTS ON THE PLACED DESIGN
 step signoff-early signoff run signoff/prx.toml -j "$THREADS" --early "$placed_def"
 
-# CROSSINGS OF THE PLACED NETLIST
-step signoff-crossings signoff run signoff/prx.toml -j "$THREADS" -D layout=4_place --only crossings
+# CROSSINGS OF THE ROUTED NETLIST
+step signoff-crossings signoff run signoff/prx.toml -j "$THREADS" --only crossings
 
-# EQUIVALENCE OF THE PLACED NETLIST
-step equivalence bash tools/equivalence.sh "$placed_netlist"
+# EQUIVALENCE OF THE ROUTED NETLIST
+step equivalence bash tools/equivalence.sh "$routed_netlist"
 
 # FLOORPLAN AND SCAN
 floorplan_check="openroad -python -exit scripts/check_floorplan.py"
@@ -65,8 +74,7 @@ bad_case() {
 step floorplan-bad-case bad_case
 
 # CHECKS OF THE ROUTED DESIGN
-# The last routed run, which the steps above do not build.
-routed_build=${CI_ROUTED_BUILD:-build/pnr}
+routed_build=$routed
 step slvt make check_slvt BUILD="$routed_build"
 step gating make check_gating BUILD="$routed_build"
 step clock-tree make check_clock BUILD="$routed_build"
