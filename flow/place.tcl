@@ -386,22 +386,19 @@ foreach region [$block getRegions] {
 # Every port that switches gets a buffer of its own. Without it, seven inputs met logic
 # straight from the pin (apb_psel, apb_penable, apb_presetn, lane_valid[2] and others).
 buffer_ports -inputs -outputs
-# Inputs under case analysis are passed over (test_bist_en), and get theirs here.
+# Inputs under case analysis are passed over (test_bist_en, test_mode) and get theirs
+# here. Later repair took out or remapped those that were free to change.
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk apb_pclk}} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
-      -buffer_name port_input -net_name port_input
-  }
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} continue
+  insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+    -buffer_name port_input -net_name port_input
 }
+set_dont_touch [get_cells port_input*]
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement

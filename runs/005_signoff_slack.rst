@@ -152,6 +152,18 @@ Third layout
 On extracted wires the clock groups meet setup by 0.8 ps (PRE to EX, lane 3) and the ``rst_n`` group by 10.7 ps. The core clock arrives at 340.4 to 375.4 ps at SS with 35.0 ps of skew (32.1 ps in lane 3, the worst tile), and the port registers lie 13.9 ps below and 15.9 ps above their mean.
 Global route left no overflow (63 gcell edges over their adjusted capacity, all with free tracks), the router no violation, and utilization is 66%. The scan trace finds all 18 chains complete.
 
+Third sign-off check
+--------------------
+
+On the third layout sign-off's slack check passed in every mode and corner: setup +10.2 ps and hold +2.5 ps at worst (21 minutes).
+The electrical check still found ``test_bist_en`` without a buffer. The buffer that the place stage had given it was remapped by a later repair, and the one on ``test_mode`` was taken out.
+The place stage now gives a buffer to every input that ``buffer_ports`` left without one of its own, and keeps these buffers with ``set_dont_touch``. That reached 95 inputs (67 ``lane_data`` bits among them), since those whose first load was shared had been left with it.
+
+The fourth layout, from the flow as committed, has a buffer of its own on every input but the three unread ``apb_pprot`` bits, no router violation and complete scan chains.
+On the flow's extraction it misses setup by 16.6 ps in the clock groups (``in_path`` into the address of lane 5's bank B) and by 19.9 ps in the ``rst_n`` group, TNS -238 ps, with hold +3.1 ps at FF.
+The core clock arrives at 345.8 to 376.5 ps at SS with 30.6 ps of skew, and the port registers lie 13.4 ps below and 12.8 ps above their mean.
+Sign-off was not run on this layout. On the earlier three it read setup 6 to 9 ps better than the flow.
+
 Not checked
 -----------
 

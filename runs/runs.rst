@@ -87,3 +87,12 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0
      - 66%
+   * - 005 kept buffers on every input (flow as committed)
+     - 8e53296
+     - GDS
+     - -16.6 ps, -19.9 ps on rst_n
+     - -238 ps
+     - +3.1 ps
+     - none
+     - 0
+     - 66%
