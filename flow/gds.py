@@ -14,13 +14,18 @@ empty_allowed = ("fakeram_256x128",)
 
 # READ THE DEF
 # The technology's LEF paths count from the DEF's folder, and a DEF read from elsewhere
-# silently loses its vias, so they are given here in full.
+# silently loses its vias, so they are given here in full. The cell LEFs are read too:
+# without a cell's size the reader mirrors a flipped row about its DEF point, not its
+# top edge, and every cell in an FS row lands one row low.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
-                    os.path.join(platform, "lef", "fakeram_256x128.lef")]
+lefdef.lef_files = [os.path.join(platform, "lef", name)
+                    for name in ("asap7_tech_1x_201209.lef",
+                                 "asap7sc7p5t_28_R_1x_220121a.lef",
+                                 "asap7sc7p5t_28_L_1x_220121a.lef",
+                                 "fakeram_256x128.lef")]
 lefdef.read_lef_with_def = False
 options.lefdef_config = lefdef
 
