@@ -5,11 +5,14 @@ source [file join [file dirname [info script]] load.tcl]
 set corners {SS FF}
 
 # CLOCK TREE
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# The tree's buffers and gates are SLVT, which no other step may use. In LVT the latest
+# register came 394 ps after the clock port at SS, over the 380 ps that the plan allows.
+set tree_cells *_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M5             ;# RC of tree estimates
-set clock_gate_cell ICGx2_ASAP7_75t_L
-set bank_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_cell ICGx2_ASAP7_75t_SL
+set bank_gate_cell ICGx4_ASAP7_75t_SL
 set clock_max_skew 45               ;# ps, of the 60 that the plan allows
 set trunk_layers M6-M7              ;# clock nets that drive only tree cells and gates
 set trunk_rule {width *2 spacing *2}
@@ -19,7 +22,7 @@ set hold_margin 5                   ;# ps, on top of the SDC's hold uncertainty
 set signal_layers M2-M7
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set fill_cells {}
-foreach vt {R L} {
+foreach vt {R L SL} {
   foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${name}_ASAP7_75t_$vt
   }
@@ -35,7 +38,7 @@ proc open_corners {name {tree_built 1} {sdc ""}} {
   }
   define_corners {*}$::corners
   foreach corner $::corners {
-    foreach file [corner_libraries $corner] {
+    foreach file [concat [corner_libraries $corner] [tree_libraries $corner]] {
       read_liberty -corner $corner $file
     }
   }
@@ -44,7 +47,7 @@ proc open_corners {name {tree_built 1} {sdc ""}} {
   read_sdc $sdc
   set_wire_values
   set_wire_rc -clock -layer $::clock_wire_layer
-  set_dont_use $::dont_use_cells
+  set_dont_use [concat $::dont_use_cells $::tree_cells]
   set_routing_layers -signal $::signal_layers -clock $::trunk_layers
 }
 

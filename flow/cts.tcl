@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] closing.tcl]
 open_corners 4_place 0
 set block [ord::get_db_block]
 
+# TREE CELLS
+# The SLVT cells join the library only here, so that no stage before the tree can use them.
+read_lef -library $tree_lef
+
 # CLOCK GATES
 # Synthesis gives every gate the x1 RVT cell. On the longest branch a lane gate and a
 # stage gate took 113 of the 394 ps of insertion; in the x2 LVT cell the tree came 38 ps
@@ -43,8 +47,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # TREE
+unset_dont_use [concat $clock_root_buffer $clock_buffers]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -apply_ndr none
+set_dont_use $tree_cells
 
 # TRUNKS
 # Nets of the tree that drive only tree cells and gates carry the lane trunks from the

@@ -8,7 +8,8 @@ definition = os.environ["DEF"]
 output = os.environ["GDS"]
 top_name = "prx"
 cell_gds = [os.path.join(platform, "gds", name)
-            for name in ("asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds")]
+            for name in ("asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_L_220121a.gds",
+                         "asap7sc7p5t_28_SL_220121a.gds")]
 # The SRAM is a black box: no layout ships with it.
 empty_allowed = ("fakeram_256x128",)
 
@@ -25,6 +26,7 @@ lefdef.lef_files = [os.path.join(platform, "lef", name)
                     for name in ("asap7_tech_1x_201209.lef",
                                  "asap7sc7p5t_28_R_1x_220121a.lef",
                                  "asap7sc7p5t_28_L_1x_220121a.lef",
+                                 "asap7sc7p5t_28_SL_1x_220121a.lef",
                                  "fakeram_256x128.lef")]
 lefdef.read_lef_with_def = False
 options.lefdef_config = lefdef

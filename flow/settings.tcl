@@ -23,6 +23,14 @@ proc corner_libraries {corner} {
 }
 set liberty_files [corner_libraries $corner]
 
+# The clock tree's SLVT buffers and gates, which synthesis never sees
+set tree_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+proc tree_libraries {corner} {
+  set lib_folder $::platform/lib/NLDM
+  list $lib_folder/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz \
+    $lib_folder/asap7sc7p5t_SEQ_SLVT_${corner}_nldm_220123.lib
+}
+
 set rc_file $platform/setRC.tcl
 set tracks_file $platform/openRoad/make_tracks.tcl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG*}

@@ -2,11 +2,11 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # ROUTED DESIGN AT SS
-foreach file [corner_libraries SS] {
+foreach file [concat [corner_libraries SS] [tree_libraries SS]] {
   read_liberty $file
 }
 read_lef $tech_lef
-foreach file [concat $cell_lefs $macro_lefs] {
+foreach file [concat $cell_lefs $tree_lef $macro_lefs] {
   read_lef $file
 }
 read_def $::env(DEF)

@@ -35,7 +35,7 @@ def flow_home():
 def liberty_files(corner):
     folder = os.path.join(flow_home(), "platforms/asap7/lib/NLDM")
     files = []
-    for vt in ("RVT", "LVT"):
+    for vt in ("RVT", "LVT", "SLVT"):
         for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
             found = sorted(glob.glob(f"{folder}/asap7sc7p5t_{group}_{vt}_{corner}_nldm_*.lib*"))
             if len(found) != 1:

@@ -1,10 +1,10 @@
 source flow/settings.tcl
 
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs $tree_lef $macro_lefs] {
   read_lef $lef
 }
-foreach file [corner_libraries TT] {
+foreach file [concat [corner_libraries TT] [tree_libraries TT]] {
   read_liberty $file
 }
 read_verilog $::env(POWER_NETLIST)
