@@ -96,3 +96,12 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0
      - 66%
+   * - 007 SLVT clock buffers and gates
+     - 9d3281c
+     - GDS
+     - +9.4 ps
+     - 0
+     - +2.3 ps
+     - none
+     - 0
+     - 66%
