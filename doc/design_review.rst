@@ -21,12 +21,12 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - An idle lane's gate beside the root is shut when a word arrives. ``lane_valid`` settles too late and too far away to open it in time, so the IN registers miss the word.
      - serious
      - Each tile has an ungated branch with the IN valid flop, the IN data gate enabled by ``lane_valid`` and the bank gates. The lane gate's enable is registered beside the root one cycle ahead.
-     - bench run ``test=wake``; planned: routed timing of every gate enable at SS
+     - bench run ``test=wake``; gate enables are timed with every other path in sign-off's slack check at SS on the routed design (run record 009)
    * - R2
      - With stage gates enabled by the previous valid, a drained stage keeps its valid high and is never clocked again, so the later stages repeat its word every cycle.
      - serious
      - Valid bits are clocked whenever the lane clock runs. Stage gates gate data registers only.
-     - bench runs ``test=full`` and ``test=idle`` (each word once, SRAM enables counted against the ports)
+     - bench runs ``test=full`` and ``test=idle`` (each word once, ``pkt_valid`` falls after the last word); RTL assertions that a bank is enabled only for a word, a command, a write-back or BIST; bank enables per macro in the power run record (none in the idle window)
    * - R3
      - A lane whose gate is closed gets no clock edge during ``rst_n``, so its live bits and settings survive the reset and old contexts are delivered afterwards.
      - serious
@@ -66,7 +66,7 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - A short frame longer than four bytes sends its first word before the closing flag, so it cannot be one marked word.
      - minor
      - A short frame is delivered as usual with the length-violation status on its end word.
-     - the bench's model check of a three-byte frame below the minimum, in every run; planned: frames of 5 and 10 bytes under a minimum of 16
+     - bench runs ``test=random`` (runts of 1, 5 and 10 bytes under a minimum of 16)
    * - R11
      - After a completed command both toggles are 1. A reset of one side clears its toggle, and the other side sees an edge and runs or replays a command.
      - minor
@@ -76,12 +76,12 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - The insertion budget of 370 ps was nominal and became 388.5 ps with the 5% late derate, over the 380 ps allowed.
      - minor
      - 360 ps nominal with a 190 ps trunk.
-     - planned: sign-off's clock latency figure at SS on the routed design
+     - the project's clock tree check at SS with the derate on the routed design (323 ps in run record 007)
    * - R13
      - The live-bank lookup to the SRAM address takes about 620 ps of 714 at SS, and hold buffers for the SRAM's 55 ps derated hold would push it over.
      - minor
      - Hold buffers stay off the live-bit select. The lookup stays in TAG (see R18).
-     - planned: sign-off slack of the TAG paths at SS and FF on the routed design
+     - sign-off's slack check at SS and FF on the routed design (run record 009), which times the TAG paths into the bank pins with the hold buffers in place
    * - R14
      - The lane gate opened one cycle late for the first word after idle, so that word was lost in the TAG-to-RD registers.
      - serious
