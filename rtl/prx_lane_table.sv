@@ -18,6 +18,7 @@ module prx_lane_table
 );
 
   localparam int GROUP_SIZE = PATHS / GROUPS;
+  localparam int ENTRY_BITS = $clog2(GROUP_SIZE);
 
   logic [PATHS-1:0] bits;
 
@@ -26,7 +27,7 @@ module prx_lane_table
     logic group_write;
     logic group_clock;
     logic [GROUP_SIZE-1:0] value;
-    assign group_write = write && int'(write_index) / GROUP_SIZE == group;
+    assign group_write = write && write_index[PATH_BITS-1:ENTRY_BITS] == (PATH_BITS - ENTRY_BITS)'(group);
 
     prx_clock_gate u_group_gate (
       .clk(clk),
@@ -40,7 +41,7 @@ module prx_lane_table
         value <= '0;
       end else begin
         for (int entry = 0; entry < GROUP_SIZE; entry++) begin
-          if (int'(write_index) % GROUP_SIZE == entry) begin
+          if (write_index[ENTRY_BITS-1:0] == ENTRY_BITS'(entry)) begin
             value[entry] <= write_value;
           end
         end
