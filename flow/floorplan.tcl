@@ -54,6 +54,11 @@ set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set tile_width [expr {round($core_width / $columns / $tile_x_grid) * $tile_x_grid}]
 set tile_height [expr {round($core_width * $aspect_ratio / $rows / $tile_y_grid) * $tile_y_grid}]
 
+# The outline was fixed at RTL freeze and no longer follows the netlist's area
+if {[info exists frozen_tile] && $lanes == $frozen_lanes} {
+  lassign $frozen_tile tile_width tile_height
+}
+
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]

@@ -38,6 +38,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* IC
 # FLOORPLAN
 set site asap7sc7p5t
 set target_utilization 0.63
+set frozen_lanes 8                   ;# outline fixed at RTL freeze, from the synthesis of run record 009
+set frozen_tile {66.528 99.360}
 set aspect_ratio 1.5                 ;# height over width
 set core_margin 2.16                 ;# die edge to core, on both row and M4 grids
 set tile_x_grid 0.432                ;# site and M5 pitch
