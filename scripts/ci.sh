@@ -41,7 +41,7 @@ step signoff-sources signoff run signoff/prx.toml -j "$THREADS" --only lock,desi
 
 # LAYOUT AT FULL SIZE
 # Synthesis to GDS through detailed routing, then the routed stage held to no marker and no negative slack.
-step flow make gds
+step flow make gds final
 step routed python3 scripts/check_routed.py "$routed/reports"
 
 routed_bad_case() {
