@@ -16,7 +16,7 @@ mkdir -p "$work/design" "$work/lib"
 # LIBRARIES
 liberty=$(tclsh <<TCL
 source flow/settings.tcl
-puts \$liberty_files
+puts [concat \$liberty_files [tree_libraries \$corner]]
 TCL
 )
 libraries=()
@@ -46,6 +46,8 @@ text = open(sys.argv[1]).read()
 head_end = text.index(");")
 head = re.sub(r",\s*test_scan_out\b", "", text[:head_end])
 body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s*)?test_scan_out\s*;", r"wire \1test_scan_out;", text[head_end:])
+# Fill, decap and tap cells have no logic and no Liberty view
+body = re.sub(r"^\s*\S+\s+\S+\s*\(\s*\)\s*;\n", "", body, flags=re.M)
 open(sys.argv[2], "w").write(head + body)
 PY
 hints=""
