@@ -287,7 +287,7 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle with its long edges west and east, sized by the floorplan script at 63% starting utilization, where utilization is the standard-cell area after scan insertion plus the macro area, over the core.
-The script reads the synthesized netlist, counts each flop at the size of its scan twin, and derives the outline, so the figures below follow the netlist of a run (here the routed run of record 004).
+The script reads the synthesized netlist, counts each flop at the size of its scan twin, and derives the outline, The outline was then fixed at RTL freeze. The figures below are those of the frozen design (run record 009).
 
 .. list-table::
    :header-rows: 1
@@ -297,12 +297,12 @@ The script reads the synthesized netlist, counts each flop at the size of its sc
      - value
    * - standard cells after scan
      - synthesized netlist, flops at scan size
-     - 15,330 um2
+     - 15,357 um2
    * - SRAM
      - 16 x 16.72 x 84 um (LEF outline)
      - 22,472 um2
    * - core area
-     - (15,330 + 22,472) / 0.63
+     - (15,357 + 22,472) / 0.63
      - about 60,000 um2
    * - core width
      - sqrt(60,000 / 1.5), three tile columns on the 0.432 um site and M5 grid
@@ -315,7 +315,7 @@ The script reads the synthesized netlist, counts each flop at the size of its sc
      - 203.904 x 302.400 um
    * - utilization at the floorplan
      -
-     - 63.5%
+     - 63.6%
 
 Tiles form a 3 x 3 grid. The southwest tile holds the shared logic and the clock root, beside the APB and test pins on the south edge and the ``clk`` and ``rst_n`` pins at the corner.
 Lanes 0 and 1 fill the rest of the south row, lanes 2 to 4 the middle row and lanes 5 to 7 the north row.
