@@ -105,3 +105,12 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0
      - 66%
+   * - 009 RTL freeze, whole sign-off
+     - 119993e
+     - GDS and sign-off
+     - +9.4 ps
+     - 0
+     - +2.3 ps
+     - none
+     - 0
+     - 66%
