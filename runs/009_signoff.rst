@@ -54,8 +54,10 @@ These checks had passed when this record was written:
    PASS  routing      6 of 6 items passed
    PASS  bench        16 of 16 items passed
    PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
 
 Static drop at the workload's power, fed at 24 bump points a rail: VDD 2.00% and VSS 2.12% of the supply, against 2.4% (3% at 1.25 times the workload).
+The gate-level runs include the BIST run with a stuck bit planted in lane 5 bank B, on the synthesized and on the routed netlist, from three random starts and from all ones, with an SRAM model that writes as the memory does.
 Frozen, rebuilt and antenna had nothing to judge (no [frozen] table, no committed views, no antenna rules in the kit).
 
 The first whole run on this flow (on the layout of 6b69d69, before two fixes) read the design into the RTL check with 35 GB and was stopped by the machine's memory. The lane tables decoded their group and entry with signed integer division and modulo, which the check's reader built as 4,096 dividers. With bit fields the same read takes 41 s and 1 GB (119993e).

@@ -9,7 +9,7 @@ The block is one flat level on ASAP7 at 1.4 GHz: eight lanes, 16 SRAMs, about 10
 
 ## Status
 
-**Not signed off.** In the whole sign-off run on the routed design every check that had finished passed (size, placement, structure, grid, design, crossings, macros, LVS, equivalence with the synthesized netlist, parasitics, electrical, slack in every mode and corner, coverage, power, routing, bench and IR drop); the remaining checks of that run are in its record. What stays open is listed below and in `signoff/pending`.
+**Not signed off.** In the whole sign-off run on the routed design every check that had finished passed (size, placement, structure, grid, design, crossings, macros, LVS, equivalence with the synthesized netlist, parasitics, electrical, slack in every mode and corner, coverage, power, routing, bench, IR drop, and the bench on the synthesized and routed netlists, memory BIST included); the remaining checks of that run are in its record. What stays open is listed below and in `signoff/pending`.
 Figures come from the routed design of the RTL freeze (commit 119993e) (run record [runs/009_signoff.rst](runs/009_signoff.rst)) unless the row names another record.
 
 | target (specification) | limit | measured | from |
