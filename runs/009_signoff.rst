@@ -58,6 +58,9 @@ These checks had passed when this record was written:
 
 Static drop at the workload's power, fed at 24 bump points a rail: VDD 2.00% and VSS 2.12% of the supply, against 2.4% (3% at 1.25 times the workload).
 The gate-level runs include the BIST run with a stuck bit planted in lane 5 bank B, on the synthesized and on the routed netlist, from three random starts and from all ones, with an SRAM model that writes as the memory does.
+The run had not finished when the session's time ran out, so this record has no verdict. Still running were ``drc`` (75 of 131 windows done), ``rtl``, ``mutants``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record``.
+The finished DRC windows already hold markers, so ``drc`` will fail. By count they are ``V5.M6.AUX.2`` (13,310), ``V4.M5.AUX.2`` (12,738), ``V6.M7.AUX.2`` (8,526), ``LIG.S.4-5`` (6,510), ``V2.M3.AUX.2`` (6,354), ``V7.M8.AUX.2`` (5,789), ``M4.S.5`` (3,374) and ``M5.S.5`` (712). Whether a stock ASAP7 block shows the same classes was not checked.
+In CI the sources step (lock, design, bench, mutants, coverage) and the early run (sdc, constrained, exceptions) passed on 6b69d69, and the project's clock check covers insertion, skew and port registers.
 Frozen, rebuilt and antenna had nothing to judge (no [frozen] table, no committed views, no antenna rules in the kit).
 
 The first whole run on this flow (on the layout of 6b69d69, before two fixes) read the design into the RTL check with 35 GB and was stopped by the machine's memory. The lane tables decoded their group and entry with signed integer division and modulo, which the check's reader built as 4,096 dividers. With bit fields the same read takes 41 s and 1 GB (119993e).

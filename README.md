@@ -9,7 +9,7 @@ The block is one flat level on ASAP7 at 1.4 GHz: eight lanes, 16 SRAMs, about 10
 
 ## Status
 
-**Not signed off.** In the whole sign-off run on the routed design every check that had finished passed (size, placement, structure, grid, design, crossings, macros, LVS, equivalence with the synthesized netlist, parasitics, electrical, slack in every mode and corner, coverage, power, routing, bench, IR drop, and the bench on the synthesized and routed netlists, memory BIST included); the remaining checks of that run are in its record. What stays open is listed below and in `signoff/pending`.
+**Not signed off.** In the whole sign-off run on the routed design every check that had finished passed (size, placement, structure, grid, design, crossings, macros, LVS, equivalence with the synthesized netlist, parasitics, electrical, slack in every mode and corner, coverage, power, routing, bench, IR drop, and the bench on the synthesized and routed netlists, memory BIST included); the run had not finished DRC, the RTL proof, mutants and the clock, constraint and goal checks when the session's time ran out, and the DRC windows done so far hold markers (record 009). What stays open is listed below and in `signoff/pending`.
 Figures come from the routed design of the RTL freeze (commit 119993e) (run record [runs/009_signoff.rst](runs/009_signoff.rst)) unless the row names another record.
 
 | target (specification) | limit | measured | from |
@@ -31,7 +31,7 @@ Figures come from the routed design of the RTL freeze (commit 119993e) (run reco
 | placed cells | about 82,000 | 107,317 | record 008 (missed, see below) |
 | starting utilization, outline 3:2 with long edges west and east | 63% | 63.6%, die 203.904 x 302.400 um | floorplan report |
 | router violations, opens, shorts | none | none | sign-off `routing` |
-| DRC / LVS | no marker / clean | DRC: see record 009 / LVS passes | sign-off `drc`, `lvs` |
+| DRC / LVS | no marker / clean | DRC: markers in the windows checked so far (via enclosure, LIG, M4 and M5 spacing classes), run not finished / LVS passes | sign-off `drc`, `lvs` |
 | coverage of lines and branches | 90% | 99.4% / 99.2% | sign-off `coverage` |
 | mutants caught, all / control | 85% / 70% | at least 26 of 30 / 17 of 20 | sign-off `mutants` |
 
@@ -39,6 +39,7 @@ RTL freeze: the RTL is frozen at commit 119993e. The outline is fixed at 63% sta
 
 Open:
 
+- DRC: the kit's deck finds via enclosure, LIG and M4/M5 spacing markers (record 009); not yet analysed against a stock block.
 - The planned size is missed: 107,317 placed cells against about 82,000. The lane count was kept at eight, the count the framer needs, although six would come nearest the planned size (record 008). The bench is known to work at eight lanes only.
 - The equivalence proof of the routed netlist against the RTL in CI is undecided within its budget (`signoff/pending`). Sign-off's own `equiv` (routed against synthesized netlist) and `rtl` checks stand for it.
 - Power ratios were measured on the layout before the clock tree moved to SLVT cells (record 006) and not again.
