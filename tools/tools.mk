@@ -11,8 +11,8 @@ SYNTH = SYNTH_TOP=prx SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) SYNTH_OUT=$(BUILD)/syn
         SYNTH_PARAMETERS="LANES $(LANES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
         $(SYNTH_TOOL) tools/synth.tcl
 
-# $(call LAYOUT,stage) runs flow/stage.tcl
-LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(1).log flow/$(1).tcl \
+# $(call LAYOUT,stage) runs flow/stage.tcl; $(call LAYOUT,stage,log) names the log, for a stage run once a corner
+LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(or $(2),$(1)).log flow/$(1).tcl \
          > /dev/null
 
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > /dev/null 2>&1
