@@ -124,6 +124,38 @@ $(BUILD)/final.png: $(BUILD)/final_picture.inputs
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	FLOW_HOME=$(FLOW_HOME) DEF=$(BUILD)/final.def GDS=$@ $(GDS_MERGE) > $(BUILD)/logs/gds.log 2>&1
 
+# HAND-OFF VIEWS
+# The routed design as chip integration takes it. Each corner's timing model is written in
+# a session of its own, from the functional SDC without its driving cells.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = SS TT FF
+VIEW_SDC = constraints/views.sdc
+VIEW_FILES = $(addprefix $(VIEWS)/prx,.gds .lef .v .spef .sdc $(VIEW_CORNERS:%=_%.lib))
+.PHONY: views
+
+views: $(VIEW_FILES)
+
+$(eval $(call inputs,abstract,$(BUILD)/final.def $(BUILD)/final.spef $(SDC) $(wildcard constraints/*.sdc) \
+  $(FLOW_COMMON) flow/abstract.tcl,))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call inputs,timing_model_$(corner),$(BUILD)/final.def \
+  $(BUILD)/final.spef $(wildcard constraints/*.sdc) $(FLOW_COMMON) flow/timing_model.tcl,VIEW_CORNER=$(corner))))
+
+$(VIEWS)/prx.lef: $(BUILD)/abstract.inputs
+	$(call LAYOUT,abstract)
+
+$(VIEWS)/prx.v $(VIEWS)/prx.sdc: $(VIEWS)/prx.lef
+
+$(VIEWS)/prx_%.lib: $(BUILD)/timing_model_%.inputs
+	SDC=$(VIEW_SDC) VIEW_CORNER=$* $(call LAYOUT,timing_model,timing_model_$*)
+
+$(VIEWS)/prx.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/prx.spef: $(BUILD)/final.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
 # CHECKS OF THE ROUTED DESIGN
 # They read the files of $(BUILD) as they are and build nothing, so a missing file fails.
 CHECKS = check_slvt check_gating check_clock check_scan check_x
