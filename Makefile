@@ -131,7 +131,7 @@ VIEWS = $(BUILD)/views
 VIEW_CORNERS = SS TT FF
 VIEW_SDC = constraints/views.sdc
 VIEW_FILES = $(addprefix $(VIEWS)/prx,.gds .lef .v .spef .sdc $(VIEW_CORNERS:%=_%.lib))
-.PHONY: views
+.PHONY: views check_views check_views_bad_case
 
 views: $(VIEW_FILES)
 
@@ -155,6 +155,16 @@ $(VIEWS)/prx.gds: $(BUILD)/final.gds
 $(VIEWS)/prx.spef: $(BUILD)/final.spef
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+check_views:
+	python3 scripts/check_views.py $(BUILD)
+
+# The case is a small design whose LEF lacks one pin; its GDS is written here
+VIEWS_CASE = build/checks/cases/views_pin_missing
+check_views_bad_case:
+	@rm -rf $(VIEWS_CASE) && mkdir -p $(dir $(VIEWS_CASE)) && cp -r tests/cases/views_pin_missing $(VIEWS_CASE)
+	python3 tests/cases/views_pin_missing/outline.py $(VIEWS_CASE)
+	$(call expect_miss,views,python3 scripts/check_views.py $(VIEWS_CASE),MISS lef_pins   data_out[1] is not a LEF PIN)
 
 # CHECKS OF THE ROUTED DESIGN
 # They read the files of $(BUILD) as they are and build nothing, so a missing file fails.
