@@ -1,0 +1,151 @@
+Mitchella-PRX integration
+=========================
+
+``prx`` goes to chip integration as one hard block of 203.904 x 302.400 um, routed on M2 to M7, with its supply mesh on M8 and M9.
+``make views`` writes the hand-off views of the routed database into ``$(BUILD)/views/`` (``build/prx/views/`` by default), and ``make check_views`` holds them to that database.
+Nothing in the views is edited by hand, so after any change to the layout we run both targets again.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - source
+   * - ``prx.gds``
+     - layout, one top cell ``prx``
+     - the signed-off GDS, copied
+   * - ``prx.lef``
+     - abstract, ``CLASS BLOCK``, signal pins on the die edge, ``VDD`` and ``VSS`` on M9
+     - the routed database
+   * - ``prx.v``
+     - netlist with fill, decap and tap cells, without supply connections
+     - the routed database
+   * - ``prx.spef``
+     - parasitics of every signal net, without couplings
+     - the signed-off SPEF, copied
+   * - ``prx.sdc``
+     - constraints of the functional mode
+     - the routed database, with the functional SDC read
+   * - ``prx_SS.lib``, ``prx_TT.lib``, ``prx_FF.lib``
+     - timing model, one cell ``prx`` (time in ps, capacitance in fF)
+     - the routed database and its SPEF, one corner a session
+
+The check compares the GDS, netlist and SPEF with the signed-off files byte for byte, the LEF size and the GDS extent with the die, and every netlist port with the LEF pins and the Liberty pins at each corner.
+It also requires a clock pin for each clock and an arc from its clock for every registered port.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - library
+     - voltage
+     - temperature
+   * - SS
+     - ``prx_SS``
+     - 0.63 V
+     - 100 C
+   * - TT
+     - ``prx_TT``
+     - 0.70 V
+     - 25 C
+   * - FF
+     - ``prx_FF``
+     - 0.77 V
+     - 0 C
+
+Each model is written with the ASAP7 RVT and LVT libraries of its corner and the SLVT libraries of the clock tree.
+Each corner has a session of its own, because a model written with several corners loaded can take the slow corner's clock-to-output delays at the fast one, which hides hold misses at the top.
+The check requires the late clock tree delay to fall from SS to TT to FF, which a model written with the wrong libraries breaks.
+
+The models are written from ``constraints/views.sdc``, which reads the functional SDC with its driving cells left out, because a driving cell on the clock port would enter every arc.
+Setup and hold arcs carry the block's derates (5%, and 10% on the SRAMs), while the clock-to-output arcs and the clock tree delays do not.
+The setup uncertainty of 21 ps is in the minimum period only.
+The model writer leaves out exceptions with ``-to``, which here are the bounds on the clock crossings inside the block.
+Every port reaches registers of its own clock only, so no arc is affected.
+
+Clock latency
+-------------
+
+The models carry the insertion delay of the block's own trees.
+Clock-to-output arcs count from the ``clk`` or ``apb_pclk`` pin and include it, and setup and hold arcs are referred to the pin.
+A top that balances its own tree treats each clock pin of ``prx`` as a sink with the latency below.
+The values are for a sharp edge at the pin (zero input slew), and they rise by 9 ps (FF) to 20 ps (SS) at 320 ps.
+
+.. list-table:: Clock tree delay in the models, early / late, ps
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 255 / 299
+     - 201 / 232
+     - 171 / 198
+   * - ``apb_pclk``
+     - 70 / 80
+     - 54 / 62
+     - 45 / 52
+
+These delays are without the block's 5% derate.
+The minimum period of ``clk`` in the models is 705 ps at SS, 555 ps at TT and 481 ps at FF, against the 714 ps clock.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+   * - west
+     - M6
+     - ``lane_valid``, ``lane_data``, ``lane_path``
+     - 328
+   * - east
+     - M6
+     - ``pkt_valid``, ``pkt_sop``, ``pkt_eop``, ``pkt_bytes``, ``pkt_status``, ``pkt_path``, ``pkt_data``
+     - 392
+   * - south
+     - M5
+     - APB, ``clk``, ``rst_n``, ``test_*``
+     - 133
+
+The north edge has no pins.
+``clk`` is the westernmost pin of the south edge (x = 4.08 um), next to the clock root in the southwest tile.
+Each lane's pins lie on the west and east edges within the lane's row of tiles, as the specification gives (section Floorplan).
+``VDD`` and ``VSS`` are four straps each on M9, 1.6 um wide and as tall as the core, under the 50 um bump array of the specification (section Power grid).
+The abstract obstructs M1 to M9 over the whole die, so the top routes nothing across the block and reaches its pins from the die edge.
+
+Parasitics and constraints
+--------------------------
+
+The SPEF is the router's one extraction of the routed design with the kit's RC rules, which hold a single model.
+A separate extraction for each corner is not possible on ASAP7, so the same parasitics serve SS, TT and FF, as they do in sign-off.
+Its units are ns, pF and ohm, and couplings are lumped to ground.
+
+``prx.sdc`` is the functional mode as the routed database reads it.
+It holds both clocks (``clk`` at 714 ps, ``apb_pclk`` at 4,000 ps) with propagated latency, uncertainty and derates, ``test_mode``, ``test_scan_en`` and ``test_bist_en`` held at 0, the crossing and reset bounds, and the port delays.
+Each port delay is given against the clock pin of one register near the mean arrival (``-reference_pin``), so it follows the block's tree.
+The driving cells name ``BUFx4_ASAP7_75t_R`` without a library, so each corner takes its own.
+Read with ``prx.v`` and ``prx.spef``, the file gave the database's own worst slack at SS and FF.
+
+The shift and BIST modes are not handed over.
+Their constraints are ``constraints/shift.sdc`` and ``constraints/bist.sdc``, which sign-off reads beside the functional mode, and the models cover the functional mode only.
+``test_mode``, ``test_scan_en`` and ``test_bist_en`` therefore have no arcs, and neither has ``apb_pprot``, which the block does not read.
+
+Estimates
+---------
+
+``fakeram_256x128`` has a typical view only, which every corner reads with a 10% derate in place of its own delays.
+In the SS and FF models the minimum period of ``clk``, and every check inside the block that starts or ends at a bank, rest on those typical delays.
+No port arc passes through a bank, because only ``clk`` reaches the banks (at their clock pins), so the arcs of the ports are computed from the corner's own cells.
+The single RC extraction adds its own error at SS and FF, which the kit does not let us size.
