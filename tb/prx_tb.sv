@@ -1256,6 +1256,31 @@ module prx_tb;
     sb.lane_hold[l] = held;
   endtask
 
+  // Configuration writes back to back on a held lane. The next target is written while the command in
+  // flight is still busy, which leaves that command unchanged.
+  task automatic configure_paths(int l, int paths[$], logic [4:0] wdata);
+    logic [31:0] status;
+    logic [31:0] read_data;
+    bit refused;
+    bit held;
+    held = sb.lane_hold[l];
+    hold_lane(l);
+    apb_write(ADDR_WDATA, {27'h0, wdata});
+    apb_write(ADDR_TARGET, {20'h0, 4'(l), 8'(paths[0])});
+    foreach (paths[i]) begin
+      sb.lane_command(l, paths[i], wdata, cycle, 0);
+      apb_transfer(1, ADDR_OP, {29'h0, OP_PATH_WRITE}, 4'hF, read_data, refused);
+      if (refused)
+        sb.fail($sformatf("configuration of lane %0d path %0d refused", l, paths[i]));
+      if (i + 1 < paths.size())
+        apb_write(ADDR_TARGET, {20'h0, 4'(l), 8'(paths[i+1])});
+      command_wait(status);
+      if (status[STATUS_ERROR])
+        sb.fail($sformatf("configuration of lane %0d path %0d set the error bit", l, paths[i]));
+    end
+    sb.lane_hold[l] = held;
+  endtask
+
   task automatic configure_lane(int l, int paths[$], logic [4:0] wdata, bit random_config);
     logic [4:0] value;
     logic [31:0] bits;
@@ -1502,6 +1527,47 @@ module prx_tb;
     wait_cycles(100);
     sb.stop_traffic();
     sb.drop_percent = 0;
+    drain_all();
+  endtask
+
+  // TABLE WALK
+  // Every path of one lane is enabled with the descrambler on, so a word that reads the older copy of its
+  // context gives other bytes. Words come every cycle and take the eight groups of the lane tables in turn,
+  // which moves every path between the banks and has each word read its live bit from the table rather
+  // than from the bypass of the last write.
+  function automatic int walk_path(int step);
+    return 32 * (step % 8) + (step / 8) % 32;
+  endfunction
+
+  task automatic run_table_walk(int l);
+    int all_paths[$];
+    int off_path[8];
+
+    sb.stop_traffic();
+    drain_all();
+    all_paths = {};
+    for (int p = 0; p < PATHS; p++)
+      all_paths.push_back(p);
+    configure_paths(l, all_paths, CONFIG_CRC32_SCRAMBLED);
+    sb.frames[l] = FRAMES_LONG;
+    sb.lane_hold[l] = 0;
+    for (int step = 0; step < 4 * PATHS; step++)
+      sb.send_frames(l, walk_path(step), 1);
+    wait_directed();
+    drain_all();
+
+    // One path of each group is disabled. Every path then takes a word of flags, which ends its frame,
+    // and a word that holds a frame of one byte, so each enable bit decides whether a word comes out.
+    for (int group = 0; group < 8; group++) begin
+      off_path[group] = 32 * group + (7 * l + 5 * group + 3) % 32;
+      configure(l, off_path[group], {1'b0, CONFIG_CRC32_SCRAMBLED[3:0]});
+    end
+    sb.lane_hold[l] = 0;
+    for (int step = 0; step < PATHS; step++)
+      sb.send(l, walk_path(step), {FLAG, FLAG, FLAG, FLAG});
+    for (int step = 0; step < PATHS; step++)
+      sb.send(l, walk_path(step), {FLAG, 3'b001, 5'(step), FLAG, FLAG});
+    wait_directed();
     drain_all();
   endtask
 
@@ -2480,6 +2546,7 @@ module prx_tb;
   // MAIN
   initial begin
     int seed;
+    int slice;
     sb = new();
 
     if (!$value$plusargs("test=%s", test_name))
@@ -2518,17 +2585,22 @@ module prx_tb;
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // slice of the path sweep, one for each run that takes part
+    // slice of the path sweep and lane of the table walk, one for each run that takes part
+    slice = -1;
     case (test_name)
-      "full": run_sweep(0);
-      "partial": run_sweep(1);
-      "random": run_sweep((seed + 1) % 8);
-      "commands": run_sweep(4);
-      "resets": run_sweep(5);
-      "overflow": run_sweep(6);
-      "wake": run_sweep(7);
+      "full": slice = 0;
+      "partial": slice = 1;
+      "random": slice = (seed + 1) % 8;
+      "commands": slice = 4;
+      "resets": slice = 5;
+      "overflow": slice = 6;
+      "wake": slice = 7;
       default: ;
     endcase
+    if (slice >= 0) begin
+      run_sweep(slice);
+      run_table_walk(slice);
+    end
 
     sb.stop_traffic();
     drain_all();
