@@ -227,8 +227,8 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# Every stage to GDS, the project's own checks, then the whole sign-off run on that layout.
-signoff: gds checks power
+# Every stage to GDS, the hand-off views, the project's own checks, then the whole sign-off run on that layout.
+signoff: gds views checks check_views power
 	signoff run signoff/prx.toml -j $(THREADS) --out $(BUILD)/signoff
 
 versions:

@@ -50,6 +50,11 @@ routed_bad_case() {
 }
 step routed-bad-case routed_bad_case
 
+# HAND-OFF VIEWS
+step views make views
+step views-check make check_views BUILD="$routed"
+step views-bad-case make check_views_bad_case
+
 # CONSTRAINTS ON THE PLACED DESIGN
 step signoff-early signoff run signoff/prx.toml -j "$THREADS" --early "$placed_def"
 
