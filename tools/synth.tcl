@@ -33,7 +33,8 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -effort $env(SYNTH_EFFORT)
+# The stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 # RESULTS
 report_results > $out/results.rpt
