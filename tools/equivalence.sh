@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: bash tools/equivalence.sh NETLIST [STAGES]
+# Usage: bash tools/equivalence.sh NETLIST [STAGES [WORK]]
 # Proves a netlist of the flow equal to the RTL of design.json with eqcheck, scan held off.
 set -eu -o pipefail
 
@@ -7,10 +7,17 @@ netlist=$(realpath "$1")
 stages=$(realpath -m "${2:-build/prx/synth/stages}")
 root=$(pwd)
 
+# The data registers have no reset, so only the stages of synthesis let the
+# search pair them with the RTL. Without them it ends undecided.
+if [ ! -f "$stages/ladder.txt" ]; then
+    echo "no synthesis stages in $stages: synthesize again (make synth)" >&2
+    exit 5
+fi
+
 # eqcheck refuses paths through links, and build/ may be one.
-mkdir -p build/prx/equivalence
-work=$(realpath build/prx/equivalence)
-rm -rf "$work/design" "$work/lib"
+mkdir -p "${3:-build/prx/equivalence}"
+work=$(realpath "${3:-build/prx/equivalence}")
+rm -rf "$work/design" "$work/lib" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/design" "$work/lib"
 
 # LIBRARIES
@@ -50,11 +57,7 @@ body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s*)?test_scan_out\s*;", r"wire \1test_sc
 body = re.sub(r"^\s*\S+\s+\S+\s*\(\s*\)\s*;\n", "", body, flags=re.M)
 open(sys.argv[2], "w").write(head + body)
 PY
-hints=""
-if [ -d "$stages" ]; then
-    cp -r "$stages" "$work/design/stages"
-    hints="hints: ['design/stages']"
-fi
+cp -r "$stages" "$work/design/stages"
 
 # JOB
 cd "$work"
@@ -65,7 +68,7 @@ cd "$work"
     echo "verilog_design1_top: 'prx'"
     echo "verilog_design2_top: 'prx'"
     printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')"
+    echo "hints: ['design/stages']"
     cat "$root/tools/equivalence.yaml"
-    [ -z "$hints" ] || echo "$hints"
 } >job.yaml
 eqcheck --config job.yaml
