@@ -58,7 +58,7 @@ $(eval $(call inputs,6_global_route,$(BUILD)/5_cts.odb $(SDC) $(CLOSING) flow/gl
 $(eval $(call inputs,congestion,$(BUILD)/6_global_route.def flow/congestion.py,))
 $(eval $(call inputs,6_shift_hold,$(BUILD)/6_global_route.odb $(SHIFT_SDC) $(CLOSING) flow/shift_hold.tcl,THREADS=$(THREADS)))
 $(eval $(call inputs,7_route,$(BUILD)/6_shift_hold.odb $(SDC) $(CLOSING) flow/route.tcl,THREADS=$(THREADS)))
-$(eval $(call inputs,final,$(BUILD)/7_route.odb $(SDC) $(CLOSING) flow/finish.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,final,$(BUILD)/8_eco.odb $(SDC) $(CLOSING) flow/finish.tcl,THREADS=$(THREADS)))
 $(eval $(call inputs,final_picture,$(BUILD)/final.def flow/picture.tcl flow/settings.tcl tools/tools.mk,))
 $(eval $(call inputs,gds,$(BUILD)/final.def flow/gds.py flow/settings.tcl,))
 
@@ -111,6 +111,29 @@ $(BUILD)/6_shift_hold.odb: $(BUILD)/6_shift_hold.inputs
 
 $(BUILD)/7_route.odb: $(BUILD)/7_route.inputs
 	$(call LAYOUT,route)
+
+# ECO
+# One incremental round on the routed database where it misses on extracted wires; where
+# nothing misses, the routed database goes on to finish as it is. The case is a copy with
+# slower cells on its worst setup paths and faster ones on its worst hold paths, which must
+# miss before the round and meet timing, without a router marker, after it.
+ECO_CASE = build/checks/cases/eco_vt_damage
+.PHONY: eco eco_bad_case
+eco: $(BUILD)/8_eco.odb
+
+$(eval $(call inputs,8_eco,$(BUILD)/7_route.odb $(SDC) $(SHIFT_SDC) $(CLOSING) flow/eco.tcl,THREADS=$(THREADS)))
+
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
+	$(call LAYOUT,eco)
+
+eco_bad_case: $(BUILD)/7_route.odb
+	@rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE) && cp $< $(ECO_CASE)/7_route.odb
+	RESULTS=$(ECO_CASE) $(call LAYOUT,../tests/cases/eco_vt_damage,eco_damage)
+	RESULTS=$(ECO_CASE) $(call LAYOUT,eco,eco_bad_case)
+	@sed -n '1,18p' $(ECO_CASE)/reports/eco.txt
+	@grep -Eq '^One ECO round on 7_route: [1-9][0-9]* ends failed' $(ECO_CASE)/reports/eco.txt
+	@grep -Eq '^ends failing after +0$$' $(ECO_CASE)/reports/eco.txt
+	@grep -Eq '^router markers +0$$' $(ECO_CASE)/reports/eco.txt
 
 $(BUILD)/final.def: $(BUILD)/final.inputs
 	$(call LAYOUT,finish)

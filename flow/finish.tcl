@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] closing.tcl]
 
-open_corners 7_route
+open_corners 8_eco
 
 # FILL
 filler_placement $fill_cells
