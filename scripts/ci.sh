@@ -50,6 +50,9 @@ routed_bad_case() {
 }
 step routed-bad-case routed_bad_case
 
+# ECO ROUND ON A DAMAGED COPY
+step eco-bad-case make eco_bad_case
+
 # HAND-OFF VIEWS
 step views make views
 step views-check make check_views BUILD="$routed"
