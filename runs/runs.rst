@@ -114,3 +114,21 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0
      - 66%
+   * - 010 whole sign-off to a verdict
+     - d4bcc9e
+     - GDS and sign-off
+     - +9.4 ps (sign-off +15.0 ps)
+     - 0
+     - +2.3 ps (sign-off +1.9 ps)
+     - none
+     - 0, and 0 sign-off DRC markers
+     - 66%
+   * - 011 ECO round on a damaged copy
+     - 55e39ce
+     - ECO and detailed route
+     - +6.9 ps (-214.1 ps before)
+     - 0 (-9.7 ns before)
+     - +9.8 ps (-2.5 ps before)
+     - none
+     - 0
+     - not measured
