@@ -251,8 +251,10 @@ ci:
 
 # SIGN-OFF
 # Every stage to GDS, the hand-off views, the project's own checks, then the whole sign-off run on that layout.
+# Four jobs keep the whole run within the machine's memory at this size.
+SIGNOFF_JOBS ?= 4
 signoff: gds views checks check_views power
-	signoff run signoff/prx.toml -j $(THREADS) --out $(BUILD)/signoff
+	signoff run signoff/prx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
 
 versions:
 	@$(TOOL_VERSIONS)
