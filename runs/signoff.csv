@@ -1,0 +1,26 @@
+name,figure,value
+prx,bench_bist_cycles,2422
+prx,bench_cycles,8898
+prx,bench_full_end_ns,4315.4
+prx,bench_full_start_ns,2887.4
+prx,bench_idle_end_ns,2367.6
+prx,bench_idle_start_ns,582.6
+prx,bench_lane_gbps,44.82
+prx,bench_latency_cycles,7
+prx,bench_partial_end_ns,2371.2
+prx,bench_partial_start_ns,943.2
+prx,bench_workload_end_ns,3295.8
+prx,bench_workload_start_ns,2012.1
+prx,cell_area_um2,16551.8
+prx,core_area_um2,59492
+prx,die_area_um2,61660.6
+prx,excepted_endpoints,1222
+prx,exceptions,15
+prx,hold_slack_ns,0.001908
+prx,max_delays_ns,9.714
+prx,period_ns,0.714
+prx,power_mw,98.6107
+prx,setup_slack_ns,0.015043
+prx,synth_cells,95244
+prx,timed_endpoints,133068
+prx,wire_length_um,867030
