@@ -1,5 +1,5 @@
-Whole sign-off run to a verdict
-===============================
+Whole sign-off run to SIGNOFF PASS
+=================================
 
 We cloned the repository at d4bcc9e into a folder beside a copy of the locked limits, built it with ``make gds final THREADS=4`` from an empty ``build/``, and ran ``signoff run signoff/prx.toml -j 4`` on the result (run ``whole1``).
 The layout is the one of record 009: ``final.def`` and ``final.v`` are byte for byte those of the 119993e build at eight threads.
@@ -7,6 +7,19 @@ The commits after 119993e change the bench, the equivalence job, the synthesis s
 
 Result
 ------
+
+The first run, ``whole1``, ended as below.
+We then pulled 716db24 into the same clone (the ECO stage and the CI steps for it and for the views), built it again, which left ``final.def`` and ``final.v`` unchanged, and ran ``signoff run signoff/prx.toml -j 5 --record`` (run ``whole2``, 5,481 s).
+Its checks gave the same results and figures, and it wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5188 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS prx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rest of this record gives the first run.
 
 Every check passed except ``record``, which needs a first run with ``--record`` to hold later runs to. The run took 6,609 s.
 
