@@ -1,5 +1,5 @@
 Whole sign-off run to SIGNOFF PASS
-=================================
+==================================
 
 We cloned the repository at d4bcc9e into a folder beside a copy of the locked limits, built it with ``make gds final THREADS=4`` from an empty ``build/``, and ran ``signoff run signoff/prx.toml -j 4`` on the result (run ``whole1``).
 The layout is the one of record 009: ``final.def`` and ``final.v`` are byte for byte those of the 119993e build at eight threads.
