@@ -10,7 +10,7 @@ The block is one flat level on ASAP7 at 1.4 GHz: eight lanes, 16 SRAMs, about 10
 ## Status
 
 **Signed off: SIGNOFF PASS.** The whole sign-off run with `--record` on the routed design of commit 716db24 passed all 28 checks that apply (every mode and corner), and wrote the figures in `runs/signoff.csv` that later runs are held to (record 010). No item is pending. What stays open below is outside the sign-off limits.
-Figures come from the routed design of commit d4bcc9e (run record [runs/010_signoff.rst](runs/010_signoff.rst)), whose layout is byte for byte that of the RTL freeze (119993e), unless the row names another record.
+Figures come from the routed design of commits d4bcc9e and 716db24 (run record [runs/010_signoff.rst](runs/010_signoff.rst)), one layout that is byte for byte that of the RTL freeze (119993e), unless the row names another record.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
