@@ -19,6 +19,9 @@ top_supply_layer = "M9"
 [power]
 # every macro is accessed every cycle in the heaviest workload
 macro_mw = { fakeram_256x128 = 4.0 }
+# power and static drop over the heaviest workload's own window, all lanes busy
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # CLOCKS
 
@@ -84,3 +87,9 @@ min = 44.8
 [[goal]]
 figure = "bench_latency_cycles" # FIGURE latency_cycles of the workload run
 max = 10
+
+# outline fixed at RTL freeze: 203.904 x 302.400 um, 63% starting utilization, 3:2
+[[goal]]
+figure = "die_area_um2"
+min = 61600
+max = 61700
