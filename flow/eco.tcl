@@ -108,8 +108,10 @@ if {![misses $before]} {
   }
   close $file
   worst_paths $report
-  # Copied rather than written, so that the database is the routed one byte for byte
+  # Copied rather than written, so that the database is the routed one byte for byte. The copy
+  # keeps the old date, which make would take for a stale stage, so it is dated now.
   file copy -force $results/7_route.odb $results/8_eco.odb
+  file mtime $results/8_eco.odb [clock seconds]
 } else {
   # REPAIR
   remove_fillers
