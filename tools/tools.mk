@@ -3,6 +3,7 @@ SYNTH_TOOL = gatesyn
 LAYOUT_TOOL = laypnr
 PICTURE_TOOL = openroad
 SIM_TOOL = poppy
+EQUIV_TOOL = eqcheck
 
 SYNTH_EFFORT ?= medium
 
@@ -20,7 +21,8 @@ PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit flow/picture.
 # $(call SHRINK,file) cuts a picture to a size that can be kept in the repository
 SHRINK = convert $(1) -resize 60% -colors 32 PNG8:$(1)
 
-TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) --version; $(PICTURE_TOOL) -version; convert -version | head -1
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version; \
+                $(PICTURE_TOOL) -version; klayout -v; verilator --version; convert -version | head -1
 
 # $(SIMULATE) TOP FILES... +ARGS runs a testbench in four states, from X, on at most four threads
 SIMULATE = $(SIM_TOOL) sim --threads 4 --seed 1 -nospecify --top
