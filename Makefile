@@ -233,6 +233,16 @@ checks_bad_cases:
 	$(call expect_miss,x,SIMULATE="$(SIMULATE)" python3 scripts/check_x.py --out build/checks/cases/x \
 	  --design tests/cases/x_pready_unreset.sv,x_unknown_cycles 400)
 
+# BUMP MAP
+# Sign-off's feed points are generated from the placed DEF and committed; this remakes them and compares.
+.PHONY: bumps_check bumps_bad_case
+bumps_check:
+	python3 scripts/bump_sources.py $(BUILD)/4_place.def > $(BUILD)/bumps.toml
+	cmp $(BUILD)/bumps.toml signoff/prx.bumps.toml
+
+bumps_bad_case:
+	$(call expect_miss,bumps,python3 scripts/bump_sources.py tests/cases/bumps_vdd_uncovered.def,has no VDD M9 strap within its footprint)
+
 # POWER OF THE ROUTED DESIGN
 # The idle, partial and full bench runs on the routed netlist, and power at TT from their activity
 POWER_OUT = build/power/$(notdir $(BUILD))

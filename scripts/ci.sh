@@ -50,6 +50,10 @@ routed_bad_case() {
 }
 step routed-bad-case routed_bad_case
 
+# BUMP MAP
+step bumps-check make bumps_check
+step bumps-bad-case make bumps_bad_case
+
 # ECO ROUND ON A DAMAGED COPY
 step eco-bad-case make eco_bad_case
 
