@@ -9,13 +9,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The mesh on M8 and M9 lies under the bump array, one VDD and one VSS strap per bump pitch.
 proc strap {grid layer values} {
   add_pdn_stripe -grid $grid -layer $layer -width [dict get $values width] \
     -spacing [dict get $values spacing] -pitch [dict get $values pitch] -offset [dict get $values offset]
 }
-set mesh [dict create width $mesh_width spacing [expr {$bump_pitch / 2 - $mesh_width}] \
-  pitch $bump_pitch offset [expr {$bump_pitch / 4}]]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -23,8 +20,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 strap core M5 $m5_strap
 strap core M6 $m6_strap
 strap core M7 $m7_strap
-strap core M8 $mesh
-strap core M9 $mesh
+strap core M8 $m8_strap
+strap core M9 $m9_strap
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -60,8 +60,10 @@ set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.2}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.192 pitch 10.8 offset 2.0}
-set bump_pitch 50.0
-set mesh_width 1.6
+# M8 and M9 carry power only: straps of each rail alternate, so every bump's footprint
+# covers several straps of its own rail, and a spacing of 1.1 clears the wide-metal rule
+set m8_strap {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
+set m9_strap {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
 set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
 
