@@ -262,9 +262,11 @@ ci:
 # SIGN-OFF
 # Every stage to GDS, the hand-off views, the project's own checks, then the whole sign-off run on that layout.
 # Four jobs keep the whole run within the machine's memory at this size.
+# SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_JOBS ?= 4
-signoff: gds views checks check_views power
-	signoff run signoff/prx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
+SIGNOFF_ARGS ?=
+signoff: gds views checks check_views bumps_check power
+	signoff run signoff/prx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -157,6 +157,16 @@ While ``pkt_valid`` is low, the other ``pkt_`` outputs of the lane hold the last
 Every port is registered inside the block. Outputs leave a flip-flop through buffers only. Inputs reach their first flip-flop through buffers only, except ``lane_valid``, which also enables the clock gate of the IN data registers.
 In the RTL the scan outputs are driven low; scan chains are stitched after placement.
 
+Resets
+------
+
+``rst_n`` and ``apb_presetn`` may fall and rise at any time, and each is taken into its own clock domain by a two-stage synchronizer.
+A reset is seen only if a rising edge of its clock samples it low, so a pulse with no rising edge in it is lost.
+To be seen whatever its phase, a reset must stay low for at least two cycles of its own clock: 1.428 ns for ``rst_n`` (two ``clk`` cycles) and 8 ns for ``apb_presetn`` (two ``apb_pclk`` cycles).
+A shorter pulse may be seen or lost, and the block treats it as one or the other, never as half a reset.
+Once seen, the reset is held inside for at least four cycles after the pin rises, whatever the pulse width.
+With ``test_mode`` high both resets bypass their synchronizers and act at once, for as long as the pin is low.
+
 Lane stream
 -----------
 

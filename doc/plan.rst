@@ -26,6 +26,8 @@ Sizes
      - at most 10 cycles for admitted traffic
    * - throughput
      - 32 bits per cycle a lane, 44.8 Gb/s at 0.714 ns, against 39.8 Gb/s of line
+   * - placed cells
+     - about 106,000 at eight lanes, as measured after synthesis and placement (run record 008); the estimate of about 82,000 made before synthesis was low
 
 Receive function of one path
 ----------------------------
@@ -328,12 +330,22 @@ Each lane's cells are held in their tile during global placement and released be
 Power grid
 ----------
 
+The block is fed from the package bump array at 50 um pitch.
+There is one bump on each 50 x 50 um site, and VDD and VSS alternate as a checkerboard, so each bump's four neighbours are on the other rail.
+The sites are counted from the die's south-west corner, and the south-west site holds a VDD bump.
+On the 203.904 x 302.400 um die that gives 4 x 6 sites, 12 VDD and 12 VSS bumps, with their centres at x = 25, 75, 125 and 175 um and y = 25 to 275 um in steps of 50 um.
+The strip of 3.9 um along the east edge and 2.4 um along the north edge holds no bump.
+The chip's bump plan must match this alignment: the block's origin on a site corner, with a VDD site at its south-west.
+
+A bump lands on M9 and feeds its own rail's M9 straps within its footprint, which we take as a circle of 20 um diameter around the site's centre.
+M8 and M9 carry power only, so both are covered with straps of the two rails in turn, at a pitch small enough that every footprint holds three or four straps of its rail.
+
 .. list-table::
    :header-rows: 1
 
    * - layer
      - use
-     - width, pitch
+     - width, pitch of each rail
    * - M1, M2
      - rails on every row
      - 0.018 um, 0.54 um
@@ -346,13 +358,23 @@ Power grid
    * - M7
      - vertical straps
      - 0.544 um, 10.8 um
-   * - M8, M9
-     - mesh under the package bumps, one VDD and one VSS strap per 50 um bump pitch
-     - 1.6 um, 50 um
+   * - M8
+     - horizontal straps, VDD and VSS in turn, 1.1 um apart
+     - 1.6 um, 5.4 um
+   * - M9
+     - vertical straps, VDD and VSS in turn, 1.1 um apart, under the bumps
+     - 1.6 um, 5.4 um
 
+The M8 and M9 straps are 1.6 um wide, because M8 allows at most 2.0 um, and a strap over 1.0 um wide needs 1.0 um to its neighbour along a long run.
 The vias between M6 and M7 and between M8 and M9 use cut pitches of 0.078 um and 0.114 um, because the default arrays break the cut spacing rules.
-Sign-off feeds each rail at its bumps: 24 VDD and 24 VSS points on M9 where the rail's M9 and M8 straps cross, in the 50 um array with VDD and VSS alternating.
-The static drop limit is 3% at 1.25 times the heaviest workload, which is 2.4% at the workload's own power because the drop is linear in current.
+Straps on M5 to M7 cost signal tracks, so they were kept as they were, and the M8 straps were brought close enough that M7 carries current only over 5.4 um.
+
+The static drop limit is 3% at 1.25 times the heaviest workload, which is 2.4% at that workload's own power because the drop is linear in current.
+Sign-off measures power and drop over the busy window of the workload run (``FIGURE workload_start_ns`` to ``FIGURE workload_end_ns``), in which every lane takes a word on every cycle.
+Each rail is fed at its own bumps only, with a feed point every 2 um along each of its M9 straps inside a bump's footprint.
+The points are generated from the placed design by ``scripts/bump_sources.py`` into ``signoff/prx.bumps.toml``, and ``make bumps_check`` compares the two.
+Sign-off counts each bank at the specification's 4 mW when accessed and adds the SRAM's own Liberty power on top, which leaves margin.
+The first grid, with one strap of each rail per 50 um on M8 and M9, dropped 4.2% in that window, mostly along the M7 straps between M8 straps 50 um apart (run record 012).
 
 Clock tree
 ----------

@@ -48,3 +48,5 @@ The flow and the RTL take ``LANES`` as a parameter, and the floorplan script bui
 A probe of the bench at six lanes (both copies set to 6, no other change) failed the workload run: every lane gave output words that the bench did not expect at cycle 2,159. That was not traced, so the bench is known to work at eight lanes only.
 
 This leaves the planned size missed by about 30%, and the lane count open for a decision at the chip level.
+
+The lane count then stayed at eight, because the requirements fix eight lane streams and 16 SRAMs, and the cell count of the first plan was an estimate made before synthesis. The specification now gives the measured size, about 106,000 placed cells at eight lanes.
