@@ -265,7 +265,7 @@ ci:
 # SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-signoff: gds views checks check_views bumps_check power
+signoff: gds final views checks check_views bumps_check power
 	signoff run signoff/prx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff
 
 versions:
