@@ -18,6 +18,9 @@ LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(BUI
 
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > /dev/null 2>&1
 
+# $(call STA_CHECK,script) runs a timing script in OpenROAD's own timer, which sign-off uses
+STA_CHECK = $(PICTURE_TOOL) -no_init -exit -threads $(THREADS) $(1)
+
 # $(call SHRINK,file) cuts a picture to a size that can be kept in the repository
 SHRINK = convert $(1) -resize 60% -colors 32 PNG8:$(1)
 
