@@ -29,7 +29,7 @@ cts: $(BUILD)/5_cts.odb $(BUILD)/reports/clock_5_cts.txt
 groute: $(BUILD)/6_global_route.odb $(BUILD)/congestion.png
 route: $(BUILD)/7_route.odb
 shift_hold: $(BUILD)/6_shift_hold.odb
-final: $(BUILD)/final.def $(BUILD)/final.png $(BUILD)/reports/clock_final.txt
+final: $(BUILD)/final.def $(BUILD)/final.png $(BUILD)/reports/clock_final.txt $(BUILD)/reports/slew_final.txt
 gds: $(BUILD)/final.gds
 
 CLOSING = $(FLOW_COMMON) flow/closing.tcl $(wildcard constraints/*.sdc)
@@ -112,6 +112,17 @@ $(BUILD)/6_shift_hold.odb: $(BUILD)/6_shift_hold.inputs
 $(BUILD)/7_route.odb: $(BUILD)/7_route.inputs
 	$(call LAYOUT,route)
 
+$(BUILD)/7_route.def: $(BUILD)/7_route.odb
+
+# SLEW AS SIGN-OFF TIMES IT
+# The router's timing reads less slew on long nets than sign-off's timer, so that timer checks
+# the routed design for the ECO stage and the final design for the routed check.
+$(eval $(call inputs,slew_7_route,$(BUILD)/7_route.def $(SDC) flow/settings.tcl flow/slew_check.tcl,))
+$(eval $(call inputs,slew_final,$(BUILD)/final.def $(SDC) flow/settings.tcl flow/slew_check.tcl,))
+
+$(BUILD)/reports/slew_%.txt: $(BUILD)/slew_%.inputs
+	DEF=$(BUILD)/$*.def OUT=$@ $(call STA_CHECK,flow/slew_check.tcl) > $(BUILD)/logs/slew_$*.log 2>&1
+
 # ECO
 # One incremental round on the routed database where it misses on extracted wires; where
 # nothing misses, the routed database goes on to finish as it is. The case is a copy with
@@ -121,13 +132,14 @@ ECO_CASE = build/checks/cases/eco_vt_damage
 .PHONY: eco eco_bad_case
 eco: $(BUILD)/8_eco.odb
 
-$(eval $(call inputs,8_eco,$(BUILD)/7_route.odb $(SDC) $(SHIFT_SDC) $(CLOSING) flow/eco.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,8_eco,$(BUILD)/7_route.odb $(BUILD)/reports/slew_7_route.txt $(SDC) $(SHIFT_SDC) $(CLOSING) flow/eco.tcl,THREADS=$(THREADS)))
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
 	$(call LAYOUT,eco)
 
-eco_bad_case: $(BUILD)/7_route.odb
-	@rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE) && cp $< $(ECO_CASE)/7_route.odb
+eco_bad_case: $(BUILD)/7_route.odb $(BUILD)/reports/slew_7_route.txt
+	@rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE)/reports && cp $< $(ECO_CASE)/7_route.odb
+	cp $(BUILD)/reports/slew_7_route.txt $(ECO_CASE)/reports/
 	RESULTS=$(ECO_CASE) $(call LAYOUT,../tests/cases/eco_vt_damage,eco_damage)
 	RESULTS=$(ECO_CASE) $(call LAYOUT,eco,eco_bad_case)
 	@sed -n '1,18p' $(ECO_CASE)/reports/eco.txt

@@ -45,9 +45,56 @@ proc figures {} {
     "capacitance violations" [sta::max_capacitance_violation_count]
 }
 
-proc misses {figures} {
+proc misses {figures {slow_nets {}}} {
   expr {[dict get $figures "setup WNS (ps)"] < 0 || [dict get $figures "hold WNS (ps)"] < 0
-        || [dict get $figures "slew violations"] > 0 || [dict get $figures "capacitance violations"] > 0}
+        || [dict get $figures "slew violations"] > 0 || [dict get $figures "capacitance violations"] > 0
+        || [llength $slow_nets] > 0}
+}
+
+# SLEW AS SIGN-OFF TIMES IT
+# Nets with a pin over its slew limit in the sign-off timer's report of 7_route, which the
+# router's own timing does not see
+proc signoff_slew_nets {file} {
+  if {![file exists $file]} {
+    error "no slew report of 7_route from the sign-off timer: $file"
+  }
+  set channel [open $file]
+  set nets {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+      set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  if {![regexp -line {^violators (\d+)$} [exec cat $file] -> count]} {
+    error "slew report $file has no count of violators"
+  }
+  if {$count > 0 && [llength $nets] == 0} {
+    error "slew report $file counts $count violators but lists no pin"
+  }
+  return $nets
+}
+
+# The driver of each such net takes the strongest buffer or inverter of its threshold voltage
+proc strengthen_drivers {nets} {
+  foreach name $nets {
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == output"] {
+      set inst [get_property $pin instance]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(BUF|INV)x\w+_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+        error "net $name over its slew limit is driven by $master, which is no buffer or inverter"
+      }
+      set stronger [dict get {BUF BUFx6f INV INVx6} $kind]_ASAP7_75t_$vt
+      if {$stronger eq $master} {
+        error "net $name over its slew limit is already driven by $master"
+      }
+      replace_cell $inst [get_lib_cells */$stronger]
+      puts "slew: [get_full_name $inst] $master -> $stronger for net $name"
+    }
+  }
 }
 
 proc worst_paths {file} {
@@ -97,12 +144,14 @@ proc changed_cells {states} {
 }
 
 # ENDS BEFORE
+set slow_nets [signoff_slew_nets $results/reports/slew_7_route.txt]
 extract_wires
 set before [figures]
 set failing_before [failing_ends]
-if {![misses $before]} {
+if {![misses $before $slow_nets]} {
   set file [open $report w]
   puts $file "Nothing misses on extracted wires: 7_route passes on unchanged.\n"
+  puts $file [format "%-24s %10s" "nets over slew (sign-off timer)" 0]
   dict for {name value} $before {
     puts $file [format "%-24s %10s" $name $value]
   }
@@ -118,6 +167,7 @@ if {![misses $before]} {
   set states [cell_states]
   set pins [net_pins]
   global_route -start_incremental
+  strengthen_drivers $slow_nets
   repair_design
   # The first call stops where more slack would cost more area than the repair allows for. On
   # a damaged copy of this design that left 15 ends up to 15 ps short, and a second call closed them.
@@ -194,6 +244,7 @@ if {![misses $before]} {
 
   set file [open $report w]
   puts $file "One ECO round on 7_route: [llength $failing_before] ends failed.\n"
+  puts $file "nets over slew (sign-off timer), drivers strengthened: [llength $slow_nets] ([join $slow_nets {, }])\n"
   puts $file [format "%-24s %10s %10s" "" before after]
   dict for {name value} $before {
     puts $file [format "%-24s %10s %10s" $name $value [dict get $after $name]]

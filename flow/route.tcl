@@ -21,3 +21,6 @@ detailed_route -output_drc $results/reports/route_drc.rpt \
   -droute_time_limit $route_time_limit
 
 save_stage 7_route
+
+# The sign-off timer's slew check reads the routed design as DEF
+write_def $results/7_route.def

@@ -53,6 +53,20 @@ def main():
     if violators:
         misses.append(f"{len(violators)} slew, capacitance or fanout violators")
 
+    # SLEW AND CAPACITANCE IN SIGN-OFF'S TIMER
+    slew = read(reports / "slew_final.txt")
+    violators = [line for line in slew.splitlines() if "VIOLATED" in line]
+    count = re.search(r"^violators (\d+)$", slew, re.M)
+    if not count:
+        print("FAIL slew_final.txt: no count of violators")
+        return 2
+    if int(count.group(1)) > 0 and not violators:
+        print(f"FAIL slew_final.txt: {count.group(1)} violators counted, none listed")
+        return 2
+    print(f"slew and capacitance violators in sign-off's timer {len(violators)}")
+    if violators:
+        misses.append(f"{len(violators)} slew or capacitance violators in sign-off's timer")
+
     for miss in misses:
         print(f"MISS {miss}")
     if misses:
