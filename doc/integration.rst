@@ -72,6 +72,10 @@ Every port reaches registers of its own clock only, so no arc is affected.
 Clock latency
 -------------
 
+The core clock enters at ``clk``, the westernmost pin of the south edge next to the south-west corner, and the APB clock at ``apb_pclk`` on the south edge.
+Inside the block the core clock reaches its registers and bank clock pins 322.4 ps after the pin at SS with the 5% late derate, with 22.0 ps of skew, and the APB clock 112.2 ps after its pin with 4.6 ps of skew (``make checks`` on the signed-off layout).
+The chip balances the demapper's and the packet buffer's clocks against the models' clock tree delays below, which are the same trees without the derate.
+
 The models carry the insertion delay of the block's own trees.
 Clock-to-output arcs count from the ``clk`` or ``apb_pclk`` pin and include it, and setup and hold arcs are referred to the pin.
 A top that balances its own tree treats each clock pin of ``prx`` as a sink with the latency below.
@@ -85,16 +89,16 @@ The values are for a sharp edge at the pin (zero input slew), and they rise by 9
      - TT
      - FF
    * - ``clk``
-     - 255 / 299
-     - 201 / 232
-     - 171 / 198
+     - 263 / 298
+     - 209 / 235
+     - 178 / 202
    * - ``apb_pclk``
-     - 70 / 80
-     - 54 / 62
-     - 45 / 52
+     - 83 / 94
+     - 64 / 72
+     - 53 / 61
 
 These delays are without the block's 5% derate.
-The minimum period of ``clk`` in the models is 705 ps at SS, 555 ps at TT and 481 ps at FF, against the 714 ps clock.
+The minimum period of ``clk`` in the models is 706 ps at SS, 566 ps at TT and 491 ps at FF, against the 714 ps clock.
 
 Pins
 ----
@@ -122,8 +126,117 @@ Pins
 The north edge has no pins.
 ``clk`` is the westernmost pin of the south edge (x = 4.08 um), next to the clock root in the southwest tile.
 Each lane's pins lie on the west and east edges within the lane's row of tiles, as the specification gives (section Floorplan).
-``VDD`` and ``VSS`` are four straps each on M9, 1.6 um wide and as tall as the core, under the 50 um bump array of the specification (section Power grid).
+``VDD`` and ``VSS`` are the M9 straps of the grid, 37 of each, 1.6 um wide and as tall as the core, in turn at 2.7 um, under the bump array below.
 The abstract obstructs M1 to M9 over the whole die, so the top routes nothing across the block and reaches its pins from the die edge.
+
+Supply and bumps
+----------------
+
+The block is fed from the package bump array at 50 um pitch, one bump on each 50 x 50 um site, with VDD and VSS as a checkerboard (specification, section Power grid).
+The sites are counted from the block's origin, its south-west corner, and the south-west site is VDD.
+The chip's bump plan must put a site corner on the block's origin and a VDD bump in the site above it, or the sign-off drop below does not hold.
+
+.. list-table:: Bump centres, um from the block's origin
+   :header-rows: 1
+
+   * - y
+     - x = 25
+     - x = 75
+     - x = 125
+     - x = 175
+   * - 275
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 225
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Each bump lands on the block's M9 straps and must join only those of its own rail within its footprint, a circle of 20 um diameter.
+Under any such circle lie three or four straps of each rail, so the bump's pad or via array must be drawn to the straps of its rail alone.
+The strips 3.9 um wide along the east edge and 2.4 um wide along the north edge hold no bump.
+
+Power and static drop
+---------------------
+
+The figures come from the routed design that was signed off (run records 012 and 013), at TT and 1.4 GHz, with the activity of bench runs on the routed netlist and the extracted parasitics.
+
+.. list-table:: Workloads
+   :header-rows: 1
+
+   * - run
+     - window
+     - lanes
+     - APB
+   * - ``test=workload`` (sign-off ``power`` and ``ir``)
+     - 2,012.1 to 3,295.8 ns of the run (1,284 ns)
+     - all eight take a word on every cycle, 16 paths a lane, each path three words in a row (an 8-byte CRC-32 frame with its flags), scrambled, escapes dense
+     - idle; the paths are configured before the window
+   * - ``test=full`` (``make power``)
+     - 2,000 cycles
+     - all eight at line rate, a word on eight of every nine cycles, frames of 14 to 72 bytes
+     - idle
+   * - ``test=partial`` (``make power``)
+     - 2,000 cycles
+     - lanes 6 and 7 at line rate, the other six without words
+     - idle
+   * - ``test=idle`` (``make power``)
+     - 2,500 cycles
+     - no words; paths configured
+     - idle
+
+.. list-table:: Power at TT
+   :header-rows: 1
+
+   * - run
+     - standard cells
+     - SRAMs
+     - total
+   * - ``test=workload``, sign-off
+     - 77.3 mW
+     - 127.9 mW: the specification's 4 mW on each of the 16 banks, which every cycle accesses (64 mW), plus the SRAM's own Liberty power (63.9 mW)
+     - 205.2 mW
+   * - ``test=full``
+     - 70.6 mW
+     - 57.1 mW, counted from the enables: 4 mW a bank on a cycle it is enabled, 0.2 mW otherwise
+     - 127.8 mW
+   * - ``test=partial``
+     - 21.3 mW (30.2% of full)
+     - 16.7 mW
+     - 38.0 mW
+   * - ``test=idle``
+     - 4.8 mW (6.7% of full)
+     - 3.2 mW (every bank deselected)
+     - 8.0 mW
+
+The static drop at the ``test=workload`` power, with each rail fed at its own 12 bumps, is 1.59% (11.2 mV) on VDD and 1.46% (10.2 mV) on VSS, against the specification's 2.4% at that power (3% at 1.25 times).
+A chip that adds its own package and bump drop must keep the sum within its own budget, since the drops add.
+
+``fakeram_256x128`` has a typical view only and no power model of its own, so every SRAM figure above, and the drop that rests on it, is an estimate.
+Sign-off adds the SRAM's Liberty power to the specification's 4 mW, so its figure is the higher of the two counts.
 
 Parasitics and constraints
 --------------------------

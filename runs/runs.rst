@@ -132,3 +132,21 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0
      - not measured
+   * - 012 alternating M8 and M9 straps, 50 um checkerboard
+     - 119993e
+     - GDS, power and ir
+     - +8.0 ps
+     - 0
+     - +10.0 ps (ECO round: 1,115 hold buffers)
+     - none
+     - 0
+     - 66%
+   * - 013 whole sign-off, slew in the sign-off timer
+     - 119993e
+     - GDS, ECO and sign-off
+     - +8.0 ps (sign-off +15.4 ps)
+     - 0
+     - +10.0 ps (sign-off +8.7 ps)
+     - none
+     - 0, and 0 sign-off DRC markers
+     - 66%
