@@ -16,7 +16,7 @@ Views
      - source
    * - ``prx.gds``
      - layout, one top cell ``prx``
-     - the signed-off GDS, copied
+     - the final GDS, copied
    * - ``prx.lef``
      - abstract, ``CLASS BLOCK``, signal pins on the die edge, ``VDD`` and ``VSS`` on M9
      - the routed database
@@ -25,7 +25,7 @@ Views
      - the routed database
    * - ``prx.spef``
      - parasitics of every signal net, without couplings
-     - the signed-off SPEF, copied
+     - the final SPEF, copied
    * - ``prx.sdc``
      - constraints of the functional mode
      - the routed database, with the functional SDC read
@@ -33,7 +33,7 @@ Views
      - timing model, one cell ``prx`` (time in ps, capacitance in fF)
      - the routed database and its SPEF, one corner a session
 
-The check compares the GDS, netlist and SPEF with the signed-off files byte for byte, the LEF size and the GDS extent with the die, and every netlist port with the LEF pins and the Liberty pins at each corner.
+The check compares the GDS, netlist and SPEF with the final files byte for byte, the LEF size and the GDS extent with the die, and every netlist port with the LEF pins and the Liberty pins at each corner.
 It also requires a clock pin for each clock and an arc from its clock for every registered port.
 
 Corners
@@ -73,7 +73,7 @@ Clock latency
 -------------
 
 The core clock enters at ``clk``, the westernmost pin of the south edge next to the south-west corner, and the APB clock at ``apb_pclk`` on the south edge.
-Inside the block the core clock reaches its registers and bank clock pins 322.4 ps after the pin at SS with the 5% late derate, with 22.0 ps of skew, and the APB clock 112.2 ps after its pin with 4.6 ps of skew (``make checks`` on the signed-off layout).
+Inside the block the core clock reaches its registers and bank clock pins 322.4 ps after the pin at SS with the 5% late derate, with 22.0 ps of skew, and the APB clock 112.2 ps after its pin with 4.6 ps of skew (``make checks`` on the final layout).
 The chip balances the demapper's and the packet buffer's clocks against the models' clock tree delays below, which are the same trees without the derate.
 
 The models carry the insertion delay of the block's own trees.
@@ -182,7 +182,7 @@ The strips 3.9 um wide along the east edge and 2.4 um wide along the north edge 
 Power and static drop
 ---------------------
 
-The figures come from the routed design that was signed off (run records 012 and 013), at TT and 1.4 GHz, with the activity of bench runs on the routed netlist and the extracted parasitics.
+The figures come from the final routed design (run records 012 and 013), at TT and 1.4 GHz, with the activity of bench runs on the routed netlist and the extracted parasitics.
 
 .. list-table:: Workloads
    :header-rows: 1

@@ -141,7 +141,7 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0
      - 66%
-   * - 013 whole sign-off, slew in the sign-off timer
+   * - 013 whole sign-off before the slew fix, then checks alone after it
      - 119993e
      - GDS, ECO and sign-off
      - +8.0 ps (sign-off +15.4 ps)
