@@ -9,7 +9,7 @@ The block is one flat level on ASAP7 at 1.4 GHz: eight lanes, 16 SRAMs, about 10
 
 ## Status
 
-**Status: not yet signed off as a whole on the final layout.** The whole sign-off run built by `make signoff` from a clean clone of c4ec86b passed every check but `electrical`, which found one net over its slew limit that the router's timer had not seen; the static drop passed there (1.59%). The ECO stage now finds such nets in the sign-off timer and strengthens their drivers, and on the repaired layout (commit 7e5cadc, built by `make signoff` from a clean clone) the project's checks and power ratios pass, as do sign-off's `power`, `ir`, `slack`, `electrical`, `routing`, `size` and `placement` in runs of those checks alone (run record [runs/013_signoff.rst](runs/013_signoff.rst)). The whole run of that layout with `--record`, and then the release run with `--release`, are still to be made. No item is pending, because no check fails. What stays open below is outside the sign-off limits.
+**Status: not yet signed off as a whole on the final layout.** The whole sign-off run built by `make signoff` from a clean clone of c4ec86b passed every check but `electrical`, which found one net over its slew limit that the router's timer had not seen; the static drop passed there (1.59%). The ECO stage now finds such nets in the sign-off timer and strengthens their drivers, and on the repaired layout (commit 7e5cadc, built by `make signoff` from a clean clone) the project's checks and power ratios pass, as do sign-off's `power`, `ir`, `slack`, `electrical`, `routing`, `size` and `placement` in runs of those checks alone (run record [runs/013_signoff.rst](runs/013_signoff.rst)). The whole run of that layout with `--record`, and then the release run with `--release`, are still to be made. The static drop stays listed in `signoff/pending`, with its figure, until a whole recorded run of the repaired layout passes; no check fails. The other open items below are outside the sign-off limits.
 Figures come from those runs and from the project's checks on the repaired layout, unless the row names another record.
 
 | target (specification) | limit | measured | from |
@@ -25,7 +25,7 @@ Figures come from those runs and from the project's checks on the repaired layou
 | idle standard-cell power against full load | 15% | 6.7% (4.8 of 70.6 mW) | `make power` |
 | two lanes at line rate, six idle, against full load | 38% | 30.2% (21.3 of 70.6 mW) | `make power` |
 | SRAM enables on cycles without a word or access | none | none on all 16 banks in the idle and partial windows | `make power` |
-| static IR drop per rail at the heaviest workload's busy window | 2.4% (3% at 1.25 times) | 1.59% (VDD, 11.2 mV) and 1.46% (VSS) at 205.2 mW over the busy window, each rail fed at its 12 bumps | sign-off `ir` |
+| static IR drop per rail at the heaviest workload's busy window | 2.4% (3% at 1.25 times) | 1.59% (VDD, 11.2 mV) and 1.46% (VSS) at 205.2 mW over the busy window, each rail fed at its 12 bumps; open until the whole recorded run | sign-off `ir` |
 | throughput a lane | 44.8 Gb/s | 44.82 Gb/s | bench `FIGURE lane_gbps` |
 | latency, input word to output word | 10 cycles | 7 cycles (largest seen in the workload run) | bench `FIGURE latency_cycles` |
 | placed cells | about 106,000 (measured size, record 008) | 106,253 (sign-off count, without fill, decap and taps) | sign-off `size` |
