@@ -16,11 +16,11 @@ prx,core_area_um2,59492
 prx,die_area_um2,61660.6
 prx,excepted_endpoints,1222
 prx,exceptions,15
-prx,hold_slack_ns,0.001908
+prx,hold_slack_ns,0.008742
 prx,max_delays_ns,9.714
 prx,period_ns,0.714
-prx,power_mw,98.6107
-prx,setup_slack_ns,0.015043
+prx,power_mw,205.207
+prx,setup_slack_ns,0.015443
 prx,synth_cells,95244
 prx,timed_endpoints,133068
-prx,wire_length_um,867030
+prx,wire_length_um,862204
