@@ -9,7 +9,7 @@ The block is one flat level on ASAP7 at 1.4 GHz: eight lanes, 16 SRAMs, about 10
 
 ## Status
 
-**Status: not yet signed off as a whole on the final layout.** The whole sign-off run built by `make signoff` from a clean clone of c4ec86b passed every check but `electrical`, which found one net over its slew limit that the router's timer had not seen; the static drop passed there (1.59%). The ECO stage now finds such nets in the sign-off timer and strengthens their drivers, and on the repaired layout (commit 7e5cadc, built by `make signoff` from a clean clone) the project's checks and power ratios pass, as do sign-off's `power`, `ir`, `slack`, `electrical`, `routing`, `size` and `placement` in runs of those checks alone (run record [runs/013_signoff.rst](runs/013_signoff.rst)). The whole run of that layout with `--record`, and then the release run with `--release`, are still to be made. The static drop stays listed in `signoff/pending`, with its figure, until a whole recorded run of the repaired layout passes; no check fails. The other open items below are outside the sign-off limits.
+**Status: not yet signed off as a whole on the final layout.** The whole sign-off run built by `make signoff` from a clean clone of c4ec86b passed every check but `electrical`, which found one net over its slew limit that the router's timer had not seen; the static drop passed there (1.59%). The ECO stage now finds such nets in the sign-off timer and strengthens their drivers, and on the repaired layout (commit 7e5cadc, built by `make signoff` from a clean clone) the project's checks and power ratios pass, as do sign-off's `power`, `ir`, `slack`, `electrical`, `routing`, `size` and `placement` in runs of those checks alone (run record [runs/013_signoff.rst](runs/013_signoff.rst)). The whole run of that layout with `--record`, and then the release run with `--release`, are still to be made. The static drop was listed in `signoff/pending` with its figure while the check had passed only in runs of its own; the row is removed so that the whole recorded run of the repaired layout judges it, and the drop stays open here until that run passes. The other open items below are outside the sign-off limits.
 Figures come from those runs and from the project's checks on the repaired layout. The rows for DRC, LVS, equivalence, coverage and mutants come from the whole run of c4ec86b, before the slew fix.
 
 | target (specification) | limit | measured | from |
