@@ -21,7 +21,7 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - An idle lane's gate beside the root is shut when a word arrives. ``lane_valid`` settles too late and too far away to open it in time, so the IN registers miss the word.
      - serious
      - Each tile has an ungated branch with the IN valid flop, the IN data gate enabled by ``lane_valid`` and the bank gates. The lane gate's enable is registered beside the root one cycle ahead.
-     - bench run ``test=wake``; gate enables are timed with every other path in sign-off's slack check at SS on the routed design (run records 009, 010 and 013)
+     - bench run ``test=wake``; gate enables are timed with every other path in sign-off's slack check at SS on the routed design (run records 009, 010, 013 and 014)
    * - R2
      - With stage gates enabled by the previous valid, a drained stage keeps its valid high and is never clocked again, so the later stages repeat its word every cycle.
      - serious
@@ -81,7 +81,7 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - The live-bank lookup to the SRAM address takes about 620 ps of 714 at SS, and hold buffers for the SRAM's 55 ps derated hold would push it over.
      - minor
      - Hold buffers stay off the live-bit select. The lookup stays in TAG (see R18).
-     - sign-off's slack check at SS and FF on the routed design (run records 009, 010 and 013), which times the TAG paths into the bank pins with the hold buffers in place
+     - sign-off's slack check at SS and FF on the routed design (run records 009, 010, 013 and 014), which times the TAG paths into the bank pins with the hold buffers in place
    * - R14
      - The lane gate opened one cycle late for the first word after idle, so that word was lost in the TAG-to-RD registers.
      - serious

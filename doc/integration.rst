@@ -182,7 +182,7 @@ The strips 3.9 um wide along the east edge and 2.4 um wide along the north edge 
 Power and static drop
 ---------------------
 
-The figures come from the final routed design (run records 012 and 013), at TT and 1.4 GHz, with the activity of bench runs on the routed netlist and the extracted parasitics.
+The figures come from the final routed design (run records 012, 013 and 014; the signed-off whole run is 014), at TT and 1.4 GHz, with the activity of bench runs on the routed netlist and the extracted parasitics.
 
 .. list-table:: Workloads
    :header-rows: 1

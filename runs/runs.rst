@@ -150,3 +150,12 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0, and 0 sign-off DRC markers
      - 66%
+   * - 014 whole recorded sign-off of the repaired layout
+     - 119993e
+     - GDS, ECO and sign-off
+     - +8.0 ps (sign-off +15.4 ps)
+     - 0
+     - +10.0 ps (sign-off +8.7 ps)
+     - none
+     - 0, and 0 sign-off DRC markers
+     - 66%

@@ -11,7 +11,7 @@ prx,bench_partial_end_ns,2371.2
 prx,bench_partial_start_ns,943.2
 prx,bench_workload_end_ns,3295.8
 prx,bench_workload_start_ns,2012.1
-prx,cell_area_um2,16551.8
+prx,cell_area_um2,16507.4
 prx,core_area_um2,59492
 prx,die_area_um2,61660.6
 prx,excepted_endpoints,1222

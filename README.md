@@ -9,8 +9,8 @@ The block is one flat level on ASAP7 at 1.4 GHz: eight lanes, 16 SRAMs, about 10
 
 ## Status
 
-**Status: not yet signed off as a whole on the final layout.** The whole sign-off run built by `make signoff` from a clean clone of c4ec86b passed every check but `electrical`, which found one net over its slew limit that the router's timer had not seen; the static drop passed there (1.59%). The ECO stage now finds such nets in the sign-off timer and strengthens their drivers, and on the repaired layout (commit 7e5cadc, built by `make signoff` from a clean clone) the project's checks and power ratios pass, as do sign-off's `power`, `ir`, `slack`, `electrical`, `routing`, `size` and `placement` in runs of those checks alone (run record [runs/013_signoff.rst](runs/013_signoff.rst)). The whole run of that layout with `--record`, and then the release run with `--release`, are still to be made. The static drop was listed in `signoff/pending` with its figure while the check had passed only in runs of its own; the row is removed so that the whole recorded run of the repaired layout judges it, and the drop stays open here until that run passes. The other open items below are outside the sign-off limits.
-Figures come from those runs and from the project's checks on the repaired layout. The rows for DRC, LVS, equivalence, coverage and mutants come from the whole run of c4ec86b, before the slew fix.
+**Status: signed off as a whole.** The whole sign-off run built by `make signoff SIGNOFF_ARGS=--record` from a clean clone of 2841222, with an empty `build/`, ends in SIGNOFF PASS: every check passes, the static drop at the heaviest workload's busy window over the 50 um checkerboard among them, and the project's checks, views and power ratios pass on the same layout (run record [runs/014_signoff.rst](runs/014_signoff.rst)). Its figures are in `runs/signoff.csv`. The release run with `--release`, which compares against them, is the next step. The open items below are outside the sign-off limits.
+Every figure in the table comes from that run and its commit, 2841222, except the flow's own slack, which comes from `make final` in the same build.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
@@ -25,14 +25,14 @@ Figures come from those runs and from the project's checks on the repaired layou
 | idle standard-cell power against full load | 15% | 6.7% (4.8 of 70.6 mW) | `make power` |
 | two lanes at line rate, six idle, against full load | 38% | 30.2% (21.3 of 70.6 mW) | `make power` |
 | SRAM enables on cycles without a word or access | none | none on all 16 banks in the idle and partial windows | `make power` |
-| static IR drop per rail at the heaviest workload's busy window | 2.4% (3% at 1.25 times) | 1.59% (VDD, 11.2 mV) and 1.46% (VSS) at 205.2 mW over the busy window, each rail fed at its 12 bumps; open until the whole recorded run | sign-off `ir` |
+| static IR drop per rail at the heaviest workload's busy window | 2.4% (3% at 1.25 times) | 1.59% (VDD, 11.2 mV) and 1.46% (VSS, 10.2 mV) at 205.2 mW over the busy window, each rail fed at its 12 bumps | sign-off `ir` |
 | throughput a lane | 44.8 Gb/s | 44.82 Gb/s | bench `FIGURE lane_gbps` |
 | latency, input word to output word | 10 cycles | 7 cycles (largest seen in the workload run) | bench `FIGURE latency_cycles` |
 | placed cells | about 106,000 (measured size, record 008) | 106,253 (sign-off count, without fill, decap and taps) | sign-off `size` |
 | starting utilization, outline 3:2 with long edges west and east | 63% | 63.6%, die 203.904 x 302.400 um | floorplan report |
 | router violations, opens, shorts | none | none | sign-off `routing` |
 | DRC / LVS | no marker / clean | no marker outside the rules that stock blocks break (131 of 651 windows) / passes | sign-off `drc`, `lvs` |
-| equivalence of the routed netlist with the RTL | proved | proved (CI), and sign-off's `equiv` and `rtl` pass | CI, sign-off |
+| equivalence of the routed netlist with the RTL | proved | proved (CI), and sign-off's `equiv` and `rtl` pass (46 of 64,846 `rtl` compare points on random cycles) | CI, sign-off |
 | coverage of lines and branches | 90% | 99.6% / 99.4% | sign-off `coverage` |
 | mutants caught, all / control | 85% / 70% | 27 of 30 / 19 of 20 | sign-off `mutants` |
 
@@ -46,7 +46,7 @@ Open, outside the sign-off limits:
 
 - Figures for the SRAMs rest on the kit's typical-only view of `fakeram_256x128`, which also has no layout, so the GDS holds it as a black box and DRC and LVS take it at its LEF pins. SRAM power is the specification's 4 mW accessed and 0.2 mW deselected (sign-off adds the SRAM's Liberty power on top), not a measurement, so power and IR drop are estimates.
 - Sign-off's RTL proof rests on random cycles for some of its compare points (46 of 64,846 rest on 20,000 random cycles, bits of lane 0's PRE-to-EX record).
-- Four mutants survive in the last whole run: three in the carry logic of the 32-bit frame counters (bits 24 and 27, and one carry term), which no run of the bench's length reaches, and one that holds lane 5's wake term high, which changes power and a command's slot, neither seen at a port (records 010 and 013). The mutants check passes with them (27 of 30 and 19 of 20).
+- Four mutants survive in the whole run of record 014: three in the carry logic of the 32-bit frame counters (bits 24 and 27, and one carry term), which no run of the bench's length reaches, and one that holds lane 5's wake term high, which changes power and a command's slot, neither seen at a port (records 010, 013 and 014). The mutants check passes with them (27 of 30 and 19 of 20).
 - Scan shift enables the SRAMs (seen in the scan simulation). The specification restricts SRAM enables in functional mode only.
 - DRC runs on the windows that sign-off draws, not on the whole die (131 of the die's 651 windows).
 - The bench is known to work at eight lanes only, the count that the requirements fix (record 008).
