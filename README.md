@@ -7,10 +7,15 @@ The block is one flat level on ASAP7 at 1.4 GHz: eight lanes, 16 SRAMs, about 10
 
 ![routed layout](runs/prx_routed.png)
 
+## Release 1.0
+
+Release 1.0 is commit 1de4170, tagged `v1.0`. From a clean clone of it with an empty `build/`, `make signoff SIGNOFF_ARGS=--release` rebuilds the layout and ends in SIGNOFF PASS with the release bars, nothing open and the record check passing (27 of 27 figures), and the project's checks, views and power ratios pass on the same layout (run record [runs/015_release.rst](runs/015_release.rst)).
+1.0 holds the RTL frozen at 119993e, the constraints, the flow to GDS with its ECO stage, the hand-off views (`make views`), the bump map, the project's checks, and the sign-off configuration with its recorded figures (run record [runs/014_signoff.rst](runs/014_signoff.rst)).
+
 ## Status
 
-**Status: signed off as a whole.** The whole sign-off run built by `make signoff SIGNOFF_ARGS=--record` from a clean clone of 2841222, with an empty `build/`, ends in SIGNOFF PASS: every check passes, the static drop at the heaviest workload's busy window over the 50 um checkerboard among them, and the project's checks, views and power ratios pass on the same layout (run record [runs/014_signoff.rst](runs/014_signoff.rst)). Its figures are in `runs/signoff.csv`. The release run with `--release`, which compares against them, is the next step. The open items below are outside the sign-off limits.
-Every figure in the table comes from that run and its commit, 2841222, except the flow's own slack, which comes from `make final` in the same build.
+**Status: signed off and released as 1.0.** The table gives the targets against the release run of 1de4170 (record 015), whose figures equal those of the recorded whole run of the same layout (record 014). The open items below stay outside the sign-off limits.
+The flow's own slack comes from `make final` in the same build.
 
 | target (specification) | limit | measured | from |
 |---|---|---|---|
@@ -56,13 +61,13 @@ Open, outside the sign-off limits:
 
 | command | needs | what it does | writes | time on 4 threads |
 |---|---|---|---|---|
-| `make gds final` | nothing | synthesis, floorplan, power grid, scan swap, placement, clock tree, global route, shift-mode hold, detailed route, ECO, fill, extraction, GDS, picture and clock report | `build/prx/` (logs in `logs/`, reports in `reports/`) | about 8 minutes |
+| `make gds final` | nothing | synthesis, floorplan, power grid, scan swap, placement, clock tree, global route, shift-mode hold, detailed route, ECO, fill, extraction, GDS, picture and clock report | `build/prx/` (logs in `logs/`, reports in `reports/`) | about 15 minutes at 8 threads (release run) |
 | `make views` | builds what it lacks | the hand-off views of the routed design | `build/prx/views/` | about 2 minutes |
 | `make check_views` | `make views` | holds the views to the routed database; prints a line for each item and `views: N passed, N missed` | nothing | about 20 s |
 | `make checks` | `make gds final` | SLVT, gating, clock tree, scan shift and reset checks; each prints a last line that starts with `pass` or `FAIL` and its name | `build/checks/prx/` | about 2.5 minutes |
 | `make power` | `make gds final` | idle, partial and full power of the routed netlist, and SRAM enables | `build/power/prx/` | about 30 minutes |
 | `make bumps_check` | `make gds final` | remakes sign-off's bump feed points from the placed design and compares them with `signoff/prx.bumps.toml` | `build/prx/bumps.toml` | seconds |
-| `make signoff` | nothing | all of the above, then the whole sign-off run (`SIGNOFF_ARGS=--record` or `--release` are passed on) | `build/prx/signoff/` | about 2.5 hours |
+| `make signoff` | nothing | all of the above, then the whole sign-off run (`SIGNOFF_ARGS=--record` or `--release` are passed on; `SIGNOFF_JOBS` sets its jobs, 4 by default) | `build/prx/signoff/` | 2 h 7 min with 8 jobs (record 015), 2 h 49 min with 4 (record 014) |
 | `make ci` | nothing | the test command of CI: sign-off of the sources (lock, design, bench, mutants, coverage), the flow at full size through detailed routing and GDS, the bump map, the hand-off views and their check, the ECO round on a damaged copy, early sign-off of the placed design, crossings and equivalence of the routed netlist, the floorplan, scan, clock, gating, SLVT and reset checks, and the bad cases that each project check must fail | `build/` | about 40 minutes |
 
 `make` alone builds the GDS. `build/` is created by the first run and takes about 2.5 GB. A stage is rebuilt when the content of its inputs changes, and a run repeats exactly at a fixed `THREADS`.
