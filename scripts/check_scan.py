@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Run as: SIMULATE="..." python3 scripts/check_scan.py NETLIST CHAIN_REPORT --out FOLDER
+# Run as: SIMULATE="..." python3 scripts/check_scan.py NETLIST CHAIN_REPORT --out FOLDER [--bench FILE]
 import argparse
 import os
 import re
@@ -13,8 +13,9 @@ from check_gating import default_lefs, pin_directions, read_netlist
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
-BENCH = ["tb/fakeram_256x128.sv", "tb/prx_scan_tb.sv"]
+SRAM_MODEL = "tb/fakeram_256x128.sv"
 TIME_LIMIT_S = 600
+BANK_LINE = re.compile(r"bank lane (\d+) ([AB])  enables (\d+) \(x (\d+)\)  writes (\d+) \(x (\d+)\)$")
 
 
 def chain_lengths(path):
@@ -102,6 +103,7 @@ def main():
     parser.add_argument("chains")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", 8)))
+    parser.add_argument("--bench", default="tb/prx_scan_tb.sv")
     args = parser.parse_args()
 
     command = shlex.split(os.environ.get("SIMULATE", ""))
@@ -137,7 +139,7 @@ def main():
     except OSError as error:
         print(f"FAIL scan: {error}")
         return 2
-    files += [BENCH[0], args.netlist, BENCH[1]]
+    files += [SRAM_MODEL, args.netlist, args.bench]
     for path in files:
         if not os.path.isfile(path):
             print(f"FAIL scan: missing {path}")
@@ -157,17 +159,44 @@ def main():
         file.write(run.stdout + run.stderr)
     lines = (run.stdout + run.stderr).splitlines()
     for line in lines:
-        if line.startswith("chain ") or "SCAN CHECK" in line:
+        if line.startswith(("chain ", "bank ", "FIGURE ")) or "SCAN CHECK" in line:
             print(line)
     passed = run.returncode == 0 and any(line.startswith("SCAN CHECK PASS") for line in lines) \
         and not any("FAIL" in line or "rror" in line for line in lines)
+
+    # BANKS IN SHIFT
+    # Skipped for a bench that prints no bank lines. Otherwise every bank must be
+    # listed once with all counts zero, whatever the bench's own verdict.
+    banks = {}
+    bank_fault = False
+    for line in lines:
+        if not line.startswith("bank "):
+            continue
+        match = BANK_LINE.match(line)
+        if not match or (int(match.group(1)), match.group(2)) in banks:
+            print(f"FAIL scan: bank line not understood or repeated: {line}")
+            bank_fault = True
+            continue
+        banks[int(match.group(1)), match.group(2)] = [int(count) for count in match.groups()[2:]]
+    expected_banks = {(lane, bank) for lane in range(args.lanes) for bank in "AB"}
+    bank_figures = any(line.startswith("FIGURE scan_bank_") for line in lines)
+    if (banks or bank_figures) and set(banks) != expected_banks:
+        print(f"FAIL scan: {len(banks)} banks listed, not the {len(expected_banks)} of {args.lanes} lanes")
+        bank_fault = True
+    busy = sorted(key for key, counts in banks.items() if any(counts))
+    if busy:
+        print("FAIL scan: banks enabled or written in shift: " + ", ".join(f"lane {lane} {bank}" for lane, bank in busy))
+        bank_fault = True
+
     if differ:
         print(f"FAIL scan: the netlist and the chain report differ on chains {differ}")
     if not passed:
         print(f"FAIL scan: simulation exit {run.returncode}, see {log}")
-    if differ or not passed:
+    if differ or not passed or bank_fault:
         return 1
     print(f"pass scan: {expected} chains shift their pattern after exactly their length")
+    if banks:
+        print(f"pass scan: none of the {len(banks)} banks is enabled or written in shift")
     return 0
 
 
