@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Usage: bash tools/equivalence.sh NETLIST [STAGES [WORK]]
-# Proves a netlist of the flow equal to the RTL of design.json with eqcheck, scan held off.
+# Usage: [DESIGN=design.json] bash tools/equivalence.sh NETLIST [STAGES [WORK]]
+# Proves a netlist of the flow equal to the RTL of DESIGN with eqcheck, scan held off.
 set -eu -o pipefail
 
 netlist=$(realpath "$1")
@@ -38,7 +38,7 @@ done
 
 # REFERENCE
 # The RTL ties the scan outputs low, and the stitched netlist drives them from its chains.
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN:-design.json}")
 lib_flags=()
 for library in "${libraries[@]}"; do
     lib_flags+=(--lib "$work/$library")
