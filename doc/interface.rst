@@ -135,7 +135,7 @@ Ports
      - 1
      - in
      - static in ``func``
-     - scan shift enable, also the clock gates' test enable
+     - scan shift enable, also the clock gates' test enable; while it is high no bank is enabled or written (ECO 1)
    * - ``test_scan_in``, ``test_scan_out``
      - 2 L + 2 each
      - in, out

@@ -269,6 +269,13 @@ A lane without words stops its clocks, and its SRAM enables are low. No SRAM is 
 
 Full scan uses the kit's scan flip-flops, which have no asynchronous reset, so every register has a synchronous reset behind the reset synchronizers. Chains stay within one clock domain: two a lane, one for the shared core logic and one for the APB logic. Clock gates take ``test_scan_en`` on their test enable.
 
+In shift (``test_scan_en`` high) no bank's ``ce_in`` or ``we_in`` is asserted, in any lane. This is ECO 1 on the released layout.
+The bank gates take ``test_scan_en`` on their test enable like every other gate, so every bank is clocked while the chains shift, and in release 1.0 its enables followed whatever the chains held.
+All 16 banks were then read and written at random for the whole shift, which lost the contexts and cost the tester the banks' access power at every shift cycle.
+Each lane's TAG stage is now held in reset while ``test_scan_en`` is high, so it requests no read or write, and the BIST engine's access and write are held low at the bank multiplexer.
+Both terms sit on flip-flop outputs far from the late lookup paths into the bank pins, so the bank pins keep their slack.
+Functional, capture and BIST behaviour are unchanged, since ``test_scan_en`` is low in all three.
+
 .. list-table:: Modes
    :header-rows: 1
 
