@@ -2,7 +2,9 @@ include tools/tools.mk
 
 THREADS ?= 8
 LANES ?= 8
-BUILD ?= build/prx
+RELEASED = build/prx
+ECO1 = build/prx_eco1
+BUILD ?= $(RELEASED)
 RTL_DIR ?= rtl
 RTL ?= $(RTL_DIR)/prx_pkg.sv $(filter-out $(RTL_DIR)/prx_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC ?= constraints/func.sdc
@@ -132,10 +134,21 @@ ECO_CASE = build/checks/cases/eco_vt_damage
 .PHONY: eco eco_bad_case
 eco: $(BUILD)/8_eco.odb
 
+ifeq ($(BUILD),$(ECO1))
+# The first ECO's routed database is the released one changed by its own script (see ECO 1 below)
+$(eval $(call inputs,8_eco,$(RELEASED)/final.odb $(SDC) $(SHIFT_SDC) $(CLOSING) flow/eco1.tcl,THREADS=$(THREADS)))
+
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
+	@mkdir -p $(BUILD)/reports
+	cp $(RELEASED)/final.odb $(BUILD)/start.odb
+	cp $(RELEASED)/reports/scan_chains.txt $(BUILD)/reports/
+	$(call LAYOUT,eco1)
+else
 $(eval $(call inputs,8_eco,$(BUILD)/7_route.odb $(BUILD)/reports/slew_7_route.txt $(SDC) $(SHIFT_SDC) $(CLOSING) flow/eco.tcl,THREADS=$(THREADS)))
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
 	$(call LAYOUT,eco)
+endif
 
 eco_bad_case: $(BUILD)/7_route.odb $(BUILD)/reports/slew_7_route.txt
 	@rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE)/reports && cp $< $(ECO_CASE)/7_route.odb
@@ -222,12 +235,14 @@ check_clock:
 	  openroad -no_init -exit -threads 4 scripts/clock_arrival.tcl > $(CHECKS_OUT)/clock_arrival.log 2>&1
 	python3 scripts/check_clock.py $(BUILD) --arrival $(CHECKS_OUT)/clock_arrival.txt
 
+SCAN_BENCH ?= tb/prx_scan_tb.sv
 check_scan:
 	SIMULATE="$(SIMULATE)" python3 scripts/check_scan.py $(BUILD)/final.v $(BUILD)/reports/scan_chains.txt \
-	  --out $(CHECKS_OUT)/scan
+	  --bench $(SCAN_BENCH) --out $(CHECKS_OUT)/scan
 
+X_DESIGN ?=
 check_x:
-	SIMULATE="$(SIMULATE)" python3 scripts/check_x.py --out $(CHECKS_OUT)/x
+	SIMULATE="$(SIMULATE)" python3 scripts/check_x.py --out $(CHECKS_OUT)/x $(if $(X_DESIGN),--design $(X_DESIGN))
 
 # Each case must fail its check with exit 1 (a miss, not a check that cannot run) and print the text given
 define expect_miss
@@ -271,14 +286,67 @@ power_bad_cases:
 ci:
 	bash scripts/ci.sh
 
+# ECO 1
+# No bank enable in scan shift, as a change to the released layout. The released RTL, scan
+# bench and scripts stay as they are. make copies the RTL and the scan bench into
+# $(ECO1)/src and patches the copies, synthesizes the patched RTL (the netlist that
+# equivalence compares with), then copies the released database and changes the copy with
+# flow/eco1.tcl. Fill, extraction, GDS, picture, views and checks are those of the release,
+# run on $(ECO1).
+ECO1_PATCHES = eco/rtl.patch eco/scan_tb.patch
+ECO1_DESIGN = eco/prx_eco1.json
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL_DIR=$(ECO1)/src/rtl \
+            SCAN_BENCH=$(ECO1)/src/tb/prx_scan_tb.sv \
+            X_DESIGN="$$(python3 -c 'import json; print(*json.load(open("$(ECO1_DESIGN)"))["files"])')"
+.PHONY: eco1 eco1_src eco1_views eco1_checks eco1_power eco1_scan_released eco1_equivalence
+
+eco1_src: $(ECO1)/src/patched
+
+$(ECO1)/src.inputs: FORCE
+	@mkdir -p $(ECO1)
+	@sha256sum rtl/*.sv tb/prx_scan_tb.sv $(ECO1_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1)/src/patched: $(ECO1)/src.inputs
+	rm -rf $(ECO1)/src && mkdir -p $(ECO1)/src/rtl $(ECO1)/src/tb
+	cp rtl/*.sv $(ECO1)/src/rtl/
+	cp tb/prx_scan_tb.sv $(ECO1)/src/tb/
+	cd $(ECO1)/src && for file in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$file || exit 1; done
+	touch $@
+
+eco1: eco1_src gds final
+	$(ECO1_MAKE) synth gds final
+
+eco1_views: eco1
+	$(ECO1_MAKE) views
+	$(ECO1_MAKE) check_views
+
+eco1_checks: eco1
+	$(ECO1_MAKE) checks
+
+eco1_power: eco1
+	$(ECO1_MAKE) power
+
+eco1_equivalence: eco1
+	DESIGN=$(ECO1_DESIGN) bash tools/equivalence.sh $(ECO1)/final.v $(ECO1)/synth/stages $(ECO1)/equivalence
+
+# The patched scan bench on the released netlist, which must fail on its bank enables
+eco1_scan_released: eco1_src final
+	$(call expect_miss,scan_released,SIMULATE="$(SIMULATE)" python3 scripts/check_scan.py $(RELEASED)/final.v \
+	  $(RELEASED)/reports/scan_chains.txt --bench $(ECO1)/src/tb/prx_scan_tb.sv --out build/checks/cases/scan_released,SCAN CHECK FAIL)
+
 # SIGN-OFF
 # Every stage to GDS, the hand-off views, the project's own checks, then the whole sign-off run on that layout.
 # Four jobs keep the whole run within the machine's memory at this size.
-# SIGNOFF_ARGS takes --record or --release.
+# SIGNOFF_ARGS takes --record or --release. make signoff judges the current release, the layout of ECO 1;
+# make signoff_released judges release 1.0 with its own configuration.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-signoff: gds final views checks check_views bumps_check power
-	signoff run signoff/prx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff
+signoff: eco1 eco1_views eco1_checks eco1_power
+	signoff run signoff/prx_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO1)/signoff
+
+signoff_released: gds final views checks check_views bumps_check power
+	signoff run signoff/prx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(RELEASED)/signoff
 
 versions:
 	@$(TOOL_VERSIONS)
