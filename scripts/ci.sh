@@ -95,5 +95,16 @@ step x-reset make check_x BUILD="$routed_build"
 step checks-bad-cases make checks_bad_cases BUILD="$routed_build"
 step power-bad-cases make power_bad_cases
 
+# ECO 1 ON THIS RUN'S RELEASED LAYOUT
+# The ECO changes the layout that this run built, at this run's thread count.
+eco1=build/prx_eco1
+step eco1-flow make eco1
+step eco1-sources signoff run signoff/prx_eco1.toml -j "$THREADS" --only design,bench --out "$eco1/signoff_sources"
+step eco1-frozen signoff run signoff/prx_eco1.toml -j "$THREADS" --only frozen --out "$eco1/signoff_frozen"
+step eco1-routed python3 scripts/check_routed.py "$eco1/reports"
+step eco1-scan-shift make check_scan BUILD="$eco1" SCAN_BENCH="$eco1/src/tb/prx_scan_tb.sv"
+step eco1-scan-released make eco1_scan_released
+step eco1-equivalence make eco1_equivalence
+
 echo "$passed passed, $failed failed"
 [ "$unlisted" -eq 0 ]
