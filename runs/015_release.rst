@@ -1,7 +1,7 @@
 Release run of 1.0
 ==================
 
-The release commit is 1de4170, tagged ``v1.0``: the layout of record 014 with that run's figures in ``runs/signoff.csv``.
+The release commit is 1de4170: the layout of record 014 with that run's figures in ``runs/signoff.csv``. A tag ``v1.0`` was put on it in the work tree, but tags do not reach the landed repository, so the release is named by its commit alone.
 
 How it was run
 --------------
@@ -71,4 +71,4 @@ The report's ``release`` flag is set and nothing is open. The ``ir`` items read 
 Not checked, or open
 --------------------
 
-The same as record 014: DRC on 131 of 651 windows, 46 of the rtl check's 64,846 compare points on random cycles, four surviving mutants, and SRAM figures that are estimates. The project's CI on this commit was not run on this machine before the tag; it runs when the work lands.
+The same as record 014: DRC on 131 of 651 windows, 46 of the rtl check's 64,846 compare points on random cycles, four surviving mutants, and SRAM figures that are estimates. The project's CI on this commit was not run on this machine before the release run; it ran when the work landed.
