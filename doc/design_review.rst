@@ -5,6 +5,7 @@ The plan was reviewed against the requirements from three sides: normal operatio
 Each row gives the failing case, the fix that the specification now carries, and the run that covers it.
 Bench runs are named as the sign-off bench check names them (``test=NAME``).
 R1 to R13 are the findings of the first round. R14 to R19 were found later, and R19 is our own.
+E1 to E5 are the findings of the review of ECO 1 (no bank enable in scan shift), which read the ECO's plan against the requirements and the released sources.
 
 Serious findings break a requirement for admitted traffic or a sign-off bar. Minor ones cost margin or hold only in a rare case.
 
@@ -112,3 +113,28 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - serious
      - A full word completed in the same input word as its closing flag carries the end itself, so one input word pushes at most two words.
      - the bench's model check of two pushes from one word, in every run, and bench run ``test=directed``
+   * - E1
+     - A word at TAG in ``func`` at SS. The bank pins' enables come through the same table lookups and bank select as their addresses, bank pins have been at or near the worst path, and 1.0 closes at +15.4 ps. An AND gate in front of each pin costs about 30 to 40 ps.
+     - serious
+     - The 32 enable pins were timed on the 1.0 layout first: 26.4 to 80.7 ps of setup slack at SS in OpenROAD's timer on sign-off's extraction, 15.0 to 65.3 ps on the flow's. ``test_scan_en`` enters at flip-flop outputs instead: the TAG stage's reset copy (149 ps or more of slack through it) and the BIST engine's access and write flops, so no gate sits on a lookup path.
+     - the ECO script's table of all 32 pins before and after, at SS in ``func`` and ``bist`` and at FF for hold (no pin loses more than 0.1 ps), and sign-off's ``slack`` check of the ECO's layout (run record 016)
+   * - E2
+     - The released ECO stage opens ``7_route``, copies it over its output when nothing misses (dropping the new cells), resizes anywhere, pads every hold end under 5 ps and leaves resized cells free to move.
+     - serious
+     - The ECO has its own script, ``flow/eco1.tcl``. It adds cells only, locks every start cell while the added ones are legalized, routes only the nets that they touch, and sizes only added cells if a path through one misses. It pads no hold end, since none misses.
+     - sign-off's ``frozen`` check (placement, pins, pin order, outline, ports and clock tree unchanged) and the goals ``cells_moved`` and ``cells_removed`` at zero (run record 016)
+   * - E3
+     - ``placement`` compares start cells only and added cells carry no clock, so a name under ``except`` for the added cells matches nothing, and such a name fails.
+     - serious
+     - ``[frozen]`` has no ``except``. The goals hold ``cells_added`` at the planned 34 and ``cells_moved`` and ``cells_removed`` at zero.
+     - ``signoff run --only frozen,goals`` on the ECO's layout, and the whole sign-off run (run record 016)
+   * - E4
+     - The sign-off bench already has its twelve runs, and in the RTL ``test_scan_en`` shifts nothing, so a bench run cannot see the shift rule. Gate-level runs of such a run would shift the chains over the design's state.
+     - serious
+     - The scan testbench counts each bank's enables and write enables over every chain's shift and fails on any.
+     - ``make check_scan`` on the ECO's netlist (no enable, no write, no unknown) and ``make eco1_scan_released`` on the 1.0 netlist, which must fail (13,861 enables and 13,811 writes over 1,357 shifts), both in CI
+   * - E5
+     - CI builds at its own thread count, so its 1.0 layout differs from the 8-thread release one, and CI already runs past its 30-minute aim.
+     - serious
+     - CI builds the ECO against the 1.0 layout of the same CI run and checks its frozen items, routed figures, scan bench and equivalence.
+     - CI steps ``eco1-*``: a local run of ``.ci/run`` from a clean clone passed 30 of 30 steps in 4,118 s, of which the ECO's steps took 928 s, on a machine shared with a whole sign-off run. Its 4-thread build gave the same 1.0 and ECO ``final.def`` as the 8-thread release build (run record 016)

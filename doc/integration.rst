@@ -5,6 +5,10 @@ Mitchella-PRX integration
 ``make views`` writes the hand-off views of the routed database into ``$(BUILD)/views/`` (``build/prx/views/`` by default), and ``make check_views`` holds them to that database.
 Nothing in the views is edited by hand, so after any change to the layout we run both targets again.
 
+Release 1.1 is the 1.0 layout with ECO 1, which keeps every bank disabled while ``test_scan_en`` is high. Its views come from ``make eco1_views`` into ``build/prx_eco1/views/``.
+The ECO adds 34 small cells and moves no cell, pin or clock tree branch, so the outline, the pins and the clock figures below hold for both releases. The ports are unchanged, and the timing models are written again from the ECO's layout.
+For the tester, a scan shift no longer reads or writes the banks, so the contexts survive shift, and the banks draw only their deselected power while the chains shift.
+
 Views
 -----
 

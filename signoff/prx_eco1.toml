@@ -109,8 +109,8 @@ workload = "test=workload"
 # ECO TARGETS
 # In each lane a gate holds the TAG reset copy, gates hold the test engine's access and write,
 # and an inverter gives the AND gates the complement of test_scan_en: 32 cells. Lanes 5 and 6
-# need one gate more, where a repeater of the engine's signal also feeds the engine's own
-# registers, so its bank loads are held behind it (run record 016).
+# need one gate more, since there the engine's signal reaches bank logic both before and
+# behind a repeater that also feeds the engine's own registers (run record 016).
 
 [[goal]]
 figure = "cells_added"
