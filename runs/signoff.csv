@@ -24,3 +24,28 @@ prx,setup_slack_ns,0.015443
 prx,synth_cells,95244
 prx,timed_endpoints,133068
 prx,wire_length_um,862204
+prx_eco1,bench_bist_cycles,2422
+prx_eco1,bench_cycles,8898
+prx_eco1,bench_full_end_ns,4315.4
+prx_eco1,bench_full_start_ns,2887.4
+prx_eco1,bench_idle_end_ns,2367.6
+prx_eco1,bench_idle_start_ns,582.6
+prx_eco1,bench_lane_gbps,44.82
+prx_eco1,bench_latency_cycles,7
+prx_eco1,bench_partial_end_ns,2371.2
+prx_eco1,bench_partial_start_ns,943.2
+prx_eco1,bench_workload_end_ns,3295.8
+prx_eco1,bench_workload_start_ns,2012.1
+prx_eco1,cell_area_um2,16510
+prx_eco1,core_area_um2,59492
+prx_eco1,die_area_um2,61660.6
+prx_eco1,excepted_endpoints,1222
+prx_eco1,exceptions,15
+prx_eco1,hold_slack_ns,0.008742
+prx_eco1,max_delays_ns,9.714
+prx_eco1,period_ns,0.714
+prx_eco1,power_mw,205.209
+prx_eco1,setup_slack_ns,0.015442
+prx_eco1,synth_cells,95132
+prx_eco1,timed_endpoints,132811
+prx_eco1,wire_length_um,862445
