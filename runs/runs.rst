@@ -177,3 +177,12 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0, and 0 sign-off DRC markers
      - 66%
+   * - 017 release run of 1.1
+     - 119993e with ``eco/rtl.patch``
+     - ECO script, GDS and sign-off (``--release``)
+     - +8.0 ps (sign-off +15.4 ps)
+     - 0
+     - +10.0 ps (sign-off +8.7 ps)
+     - none
+     - 0, and 0 sign-off DRC markers
+     - 66%
