@@ -7,6 +7,28 @@ package prx_tb_pkg;
 
   localparam int LANES = 8;
 
+  // Line rate of a lane: four OC-192 lines of 9.95328 Gb/s
+  localparam real LINE_GBPS = 39.81312;
+
+  // Words in each nine cycles of line traffic, the whole number nearest the line rate at this period
+  function automatic int line_words_at(int period_ps);
+    int words;
+    words = $rtoi(9.0 * LINE_GBPS * real'(period_ps) / 32000.0 + 0.5);
+    if (words < 1)
+      words = 1;
+    if (words > 9)
+      words = 9;
+    return words;
+  endfunction
+
+  // Core clock period in whole picoseconds, from +period_ns
+  function automatic int period_ps_from_plusargs();
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.714;
+    return $rtoi(period_ns * 1000.0 + 0.5);
+  endfunction
+
   // EXPECTED WORDS
   typedef struct packed {
     out_word_t word;
@@ -270,6 +292,7 @@ package prx_tb_pkg;
     int workload_left[LANES];
     int workload_path[LANES];
     int line_phase[LANES];
+    int line_words = 8;
     int recent[LANES][6];
     int sparse_wait[LANES];
     int sparse_left[LANES];
@@ -428,7 +451,7 @@ package prx_tb_pkg;
         end
         TRAFFIC_LINE: begin
           line_phase[l] = (line_phase[l] + 1) % 9;
-          if (line_phase[l] != 8)
+          if (line_phase[l] < line_words)
             path = pick_path(l);
         end
         TRAFFIC_RANDOM: begin
@@ -929,17 +952,32 @@ module prx_tb;
   );
 
   // CLOCKS
-  real period_ns = 0.714;
+  // Both phases are whole picoseconds, so at 625 ps the clock is 312 ps low and 313 ps high instead of
+  // 626 ps from two rounded halves, and every falling edge lies exactly at cycle times the period.
+  int period_ps = period_ps_from_plusargs();
+  real period_ns = real'(period_ps) / 1000.0;
   longint cycle = 0;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.714;
+    int low_ps;
+    int high_ps;
+    low_ps = period_ps / 2;
+    high_ps = period_ps - low_ps;
+    $display("CLOCK clk period %0d ps, low %0d ps, high %0d ps", period_ps, low_ps, high_ps);
     forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
+      #(real'(low_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
     end
   end
+
+  // Time of a falling edge in ns, printed exactly from whole picoseconds
+  function automatic string cycle_ns(longint cycles);
+    longint picoseconds;
+    picoseconds = cycles * longint'(period_ps);
+    return $sformatf("%0d.%03d", picoseconds / 1000, picoseconds % 1000);
+  endfunction
 
   // 4.0 ns with a 1.3 ns offset, so the two clocks never share an edge pattern
   initial begin
@@ -1618,6 +1656,31 @@ module prx_tb;
   bit slverr;
   longint window_start;
   longint window_end;
+  longint window_words[LANES];
+
+  // A window opens on a falling edge, so its times are whole cycles at any period. The APB side can
+  // leave the bench between edges, after the rising edge has already counted the next cycle.
+  task automatic open_window();
+    realtime now;
+    now = $realtime;
+    if (longint'(now * 1000.0) != cycle * longint'(period_ps))
+      @(negedge clk);
+    window_start = cycle;
+    for (int l = 0; l < LANES; l++)
+      window_words[l] = sb.words_in[l];
+  endtask
+
+  // Words that the lanes at line rate carried in the window
+  task automatic report_line_rate(int first_lane, int last_lane);
+    longint words;
+    real per_cycle;
+    for (int l = first_lane; l <= last_lane; l++) begin
+      words = sb.words_in[l] - window_words[l];
+      per_cycle = real'(words) / real'(window_end - window_start);
+      $display("LINE lane %0d: %0d words in %0d cycles, %0.4f a cycle, %0.2f Gb/s at %0d ps", l, words,
+               window_end - window_start, per_cycle, 32.0 * per_cycle / period_ns, period_ps);
+    end
+  endtask
 
   task automatic run_workload();
     real rate;
@@ -1652,8 +1715,8 @@ module prx_tb;
     check_counters(LANES - 1, 4);
     $display("FIGURE lane_gbps %0.2f", slowest);
     $display("FIGURE latency_cycles %0d", sb.max_latency);
-    $display("FIGURE workload_start_ns %0.1f", real'(window_start) * period_ns);
-    $display("FIGURE workload_end_ns %0.1f", real'(window_end) * period_ns);
+    $display("FIGURE workload_start_ns %s", cycle_ns(window_start));
+    $display("FIGURE workload_end_ns %s", cycle_ns(window_end));
   endtask
 
   task automatic run_full();
@@ -1666,15 +1729,16 @@ module prx_tb;
       sb.use_paths(l, paths_a, TRAFFIC_LINE, FRAMES_LONG);
       sb.line_phase[l] = l;
     end
-    window_start = cycle;
+    open_window();
     wait_cycles(2000);
     window_end = cycle;
+    report_line_rate(0, LANES - 1);
     sb.stop_traffic();
     drain_all();
     check_counters(0, 4);
     check_counters(LANES / 2, 4);
-    $display("FIGURE full_start_ns %0.1f", real'(window_start) * period_ns);
-    $display("FIGURE full_end_ns %0.1f", real'(window_end) * period_ns);
+    $display("FIGURE full_start_ns %s", cycle_ns(window_start));
+    $display("FIGURE full_end_ns %s", cycle_ns(window_end));
   endtask
 
   task automatic run_partial();
@@ -1686,14 +1750,15 @@ module prx_tb;
       sb.spread_paths(l, 6, 5, paths_a);
       sb.use_paths(l, paths_a, TRAFFIC_LINE, FRAMES_LONG);
     end
-    window_start = cycle;
+    open_window();
     wait_cycles(2000);
     window_end = cycle;
+    report_line_rate(LANES - 2, LANES - 1);
     sb.stop_traffic();
     drain_all();
     check_counters(LANES - 1, 4);
-    $display("FIGURE partial_start_ns %0.1f", real'(window_start) * period_ns);
-    $display("FIGURE partial_end_ns %0.1f", real'(window_end) * period_ns);
+    $display("FIGURE partial_start_ns %s", cycle_ns(window_start));
+    $display("FIGURE partial_end_ns %s", cycle_ns(window_end));
   endtask
 
   task automatic run_idle();
@@ -1702,14 +1767,14 @@ module prx_tb;
       configure_lane(l, paths_a, CONFIG_CRC32_SCRAMBLED, 0);
     end
     drain_all();
-    window_start = cycle;
+    open_window();
     wait_cycles(2500);
     window_end = cycle;
     for (int l = 0; l < LANES; l++)
       if (sb.words_out[l] != 0)
         sb.fail($sformatf("lane %0d: %0d output words with no input", l, sb.words_out[l]));
-    $display("FIGURE idle_start_ns %0.1f", real'(window_start) * period_ns);
-    $display("FIGURE idle_end_ns %0.1f", real'(window_end) * period_ns);
+    $display("FIGURE idle_start_ns %s", cycle_ns(window_start));
+    $display("FIGURE idle_end_ns %s", cycle_ns(window_end));
 
     // the lanes still work after the long idle
     for (int l = 0; l < LANES; l++) begin
@@ -2548,6 +2613,9 @@ module prx_tb;
     int seed;
     int slice;
     sb = new();
+    sb.line_words = line_words_at(period_ps);
+    $display("LINE traffic: %0d words in every 9 cycles at %0d ps, %0.2f Gb/s against %0.2f of line", sb.line_words,
+             period_ps, 32.0 * real'(sb.line_words) / (9.0 * period_ns), LINE_GBPS);
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
