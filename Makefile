@@ -282,6 +282,7 @@ power:
 power_bad_cases:
 	$(call expect_miss,power_idle,python3 scripts/power_ratio.py check tests/cases/power_idle_high.rpt,MISS power_idle  17% of full)
 	$(call expect_miss,power_sram,python3 scripts/power_ratio.py check tests/cases/power_sram_idle.rpt,MISS sram_idle  lane_3_bank_B 2)
+	$(call expect_miss,power_clock,python3 scripts/power_ratio.py check tests/cases/power_clock_partial.rpt,MISS clock_partial  lane_5 3994 transitions)
 
 ci:
 	bash scripts/ci.sh

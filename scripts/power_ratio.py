@@ -321,9 +321,34 @@ def simulate(binary, renamed, workload, out_dir):
         raise PowerError(f"{workload}: the traced run and the whole run have different windows")
     window_ps = round((window["end"][0] - window["start"][0]) * 1000)
     window_activity(raw, trace, window_ps, renamed)
-    return {"trace": trace, "seconds": seconds, "enables": runs["bench"]["enables"],
+    return {"trace": trace, "seconds": seconds, "gates": lane_gate_transitions(trace),
+            "enables": runs["bench"]["enables"],
             "window_enables": runs["bench"]["window_enables"],
             "window_cycles": window["end"][1] - window["start"][1], "window_ns": window_ps / 1000}
+
+
+def lane_gate_transitions(trace):
+    # Every clock gate cell of a lane, found in the windowed activity by its GCLK pin, with the
+    # transitions of that pin in the window.
+    gates = {}
+    transitions = {}
+    instance = None
+    with open(trace) as handle:
+        for line in handle:
+            match = re.match(r"^\s*\(INSTANCE (\S+)$", line)
+            if match:
+                instance = match.group(1)
+                continue
+            match = re.match(r"^\s*\(GCLK \(T0 \d+\).*\(TC (\d+)\)\)$", line)
+            if match and instance:
+                lane = re.match(r"^gen_lane\[(\d+)\]\.", instance)
+                if lane:
+                    number = int(lane.group(1))
+                    gates[number] = gates.get(number, 0) + 1
+                    transitions[number] = transitions.get(number, 0) + int(match.group(1))
+    if not gates:
+        raise PowerError(f"{trace} holds no clock gate of any lane")
+    return {lane: (gates[lane], transitions[lane]) for lane in gates}
 
 
 def macro_name(path):
@@ -397,6 +422,10 @@ def write_report(path, context, results):
                                                for w in WORKLOADS))
     lines.append("")
     for workload in WORKLOADS:
+        for lane, (gates, transitions) in sorted(results[workload]["gates"].items()):
+            lines.append(f"clock {workload} window lane_{lane} {gates} gates {transitions} transitions")
+    lines.append("")
+    for workload in WORKLOADS:
         for macro in sorted(results[workload]["window_enables"]):
             lines.append(f"enables {workload} window {macro.replace(' ', '_')} {results[workload]['window_enables'][macro]}")
     with open(path, "w") as handle:
@@ -407,6 +436,7 @@ def check_report(path):
     power = {}
     annotated = {}
     window = {}
+    clocks = {}
     with open(path) as handle:
         for line in handle:
             match = re.match(r"power (\w+) ([-0-9.eE+]+) mW$", line.strip())
@@ -418,6 +448,9 @@ def check_report(path):
             match = re.match(r"enables (\w+) window (\S+) (\d+)$", line.strip())
             if match:
                 window[(match.group(1), match.group(2))] = int(match.group(3))
+            match = re.match(r"clock (\w+) window lane_(\d+) (\d+) gates (\d+) transitions$", line.strip())
+            if match:
+                clocks[(match.group(1), int(match.group(2)))] = (int(match.group(3)), int(match.group(4)))
     missing = [w for w in WORKLOADS if w not in power or w not in annotated]
     if missing:
         raise PowerError(f"{path} has no power or annotation line for {', '.join(missing)}")
@@ -452,6 +485,22 @@ def check_report(path):
                             + f" enables in the {workload} window on lanes without words, none allowed")
         elif not absent:
             print(f"pass sram_{workload}: no SRAM of a lane without words enabled in the {workload} window")
+
+    # A lane without words stops its clocks. Each window opens after the drain, so no gate of such a
+    # lane may pass an edge in it.
+    for workload, lanes in quiet_lanes.items():
+        absent = [str(lane) for lane in lanes if clocks.get((workload, lane), (0, 0))[0] == 0]
+        if absent:
+            raise PowerError(f"{path} gives no clock gates of lanes {', '.join(absent)} in the {workload} window")
+        running = {lane: clocks[(workload, lane)] for lane in lanes if clocks[(workload, lane)][1] > 0}
+        if running:
+            failures.append(f"clock_{workload}  " + ", ".join(f"lane_{lane} {transitions} transitions on {gates} gates"
+                                                             for lane, (gates, transitions) in sorted(running.items()))
+                            + f" in the {workload} window on lanes without words, none allowed")
+        else:
+            gates = sum(clocks[(workload, lane)][0] for lane in lanes)
+            print(f"pass clock_{workload}: none of the {gates} clock gates of lanes without words passed an edge "
+                  f"in the {workload} window")
     return failures
 
 
