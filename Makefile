@@ -336,6 +336,22 @@ eco1_scan_released: eco1_src final
 	$(call expect_miss,scan_released,SIMULATE="$(SIMULATE)" python3 scripts/check_scan.py $(RELEASED)/final.v \
 	  $(RELEASED)/reports/scan_chains.txt --bench $(ECO1)/src/tb/prx_scan_tb.sv --out build/checks/cases/scan_released,SCAN CHECK FAIL)
 
+# BENCH AT ANOTHER PERIOD
+# The bench's twelve runs with the core clock at BENCH_PERIOD, judged by sign-off's bench check on a copy of
+# BENCH_CONFIG's design description that states that period, then the power top's windows held to whole
+# cycles at that period. The default is the 1.1 RTL at 625 ps.
+BENCH_PERIOD ?= 0.625
+BENCH_CONFIG ?= signoff/prx_eco1.toml
+BENCH_OUT = build/bench/$(basename $(notdir $(BENCH_CONFIG)))_$(BENCH_PERIOD)
+.PHONY: bench_period
+
+bench_period: eco1_src
+	python3 scripts/bench_period.py --config $(BENCH_CONFIG) --period $(BENCH_PERIOD) --out $(BENCH_OUT)
+	signoff run $(BENCH_OUT)/bench.toml -v -j 4 --only bench --out $(BENCH_OUT)/signoff
+	@grep -H "^CLOCK\|^LINE\|^FIGURE" $(BENCH_OUT)/signoff/bench/run.*.log | sed 's|^$(BENCH_OUT)/signoff/bench/run\.||; s|\.log:| |'
+	python3 scripts/check_windows.py --period $(BENCH_PERIOD) --out $(BENCH_OUT)/windows \
+	  --design $$(python3 -c 'import tomllib; print(tomllib.load(open("$(BENCH_CONFIG)", "rb"))["design"])')
+
 # SIGN-OFF
 # Every stage to GDS, the hand-off views, the project's own checks, then the whole sign-off run on that layout.
 # Four jobs keep the whole run within the machine's memory at this size.

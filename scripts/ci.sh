@@ -106,5 +106,9 @@ step eco1-scan-shift make check_scan BUILD="$eco1" SCAN_BENCH="$eco1/src/tb/prx_
 step eco1-scan-released make eco1_scan_released
 step eco1-equivalence make eco1_equivalence
 
+# BENCH AT THE 1.6 GHZ PERIOD
+# The twelve runs on the 1.1 RTL at 625 ps, and the power windows in whole cycles there.
+step bench-625 make bench_period BENCH_PERIOD=0.625
+
 echo "$passed passed, $failed failed"
 [ "$unlisted" -eq 0 ]
