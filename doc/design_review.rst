@@ -6,6 +6,7 @@ Each row gives the failing case, the fix that the specification now carries, and
 Bench runs are named as the sign-off bench check names them (``test=NAME``).
 R1 to R13 are the findings of the first round. R14 to R19 were found later, and R19 is our own.
 E1 to E5 are the findings of the review of ECO 1 (no bank enable in scan shift), which read the ECO's plan against the requirements and the released sources.
+S1 to S7 are the findings of the review of the 1.6 GHz speed grade (PRX-1600, release 1.1 with the core clock at 625 ps), which read its plan against the requirements, the sign-off limits and the released sources. S3, S4 and S6 concern the testbench and are closed before the speed grade's layout is started. The others belong to that layout and stay open until it is built.
 
 Serious findings break a requirement for admitted traffic or a sign-off bar. Minor ones cost margin or hold only in a rare case.
 
@@ -138,3 +139,38 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - serious
      - CI builds the ECO against the 1.0 layout of the same CI run and checks its frozen items, routed figures, scan bench and equivalence.
      - CI steps ``eco1-*``: a local run of ``.ci/run`` from a clean clone passed 30 of 30 steps in 4,118 s, of which the ECO's steps took 928 s, on a machine shared with a whole sign-off run. Its 4-thread build gave the same 1.0 and ECO ``final.def`` as the 8-thread release build (run record 016)
+   * - S1
+     - At 625 ps the worst released end falls to about -74 ps. EX to EX starts and ends on the same registers, and PRE to EX with EX to PRE is a cycle of two registers, so skew given to one path is taken from the other, and the 60 ps skew limit covers every sink.
+     - serious
+     - No useful skew on the loop. The tree puts each lane's RD, PRE and EX registers on shared leaf branches to cut the OCV on their clock paths, and closure rests on SLVT and placement, with an RTL change only where a report shows the need. The baseline by class is taken from the 1.1 database.
+     - open: failing ends by class at placement at 625 ps, before and after the SLVT swap, and the insertion and skew check of the speed grade's layout (not built yet)
+   * - S2
+     - The released flow reads SLVT Liberty only for the clock tree and marks every SLVT cell don't-use in its closing stages, so a swapped cell has no timing arcs and is resized back. The power script reads the same libraries, so SLVT leakage drops out of the idle ratio.
+     - serious
+     - The speed grade's own settings read every SLVT group at SS, TT and FF in every stage and in the power script, and allow SLVT cells only where the swap puts them. The released stages' inputs stay unchanged.
+     - open: a run with one class swapped and no cell without Liberty, the power report's SLVT logic cells, and 1.0's ``final.def`` unchanged (not run yet)
+   * - S3
+     - Nobody can mend a locked file, and the bench had only run at 714 ps.
+     - serious
+     - The bench runs at any period, and its twelve runs pass at 625 ps on the 1.1 RTL. Then ``tb/``, ``tests/power_top.sv`` and ``eco/scan_tb.patch`` are locked with a ``tb/pending`` of one row ``*``.
+     - ``make bench_period`` (CI step ``bench-625``): all twelve runs pass in sign-off's bench check on the 1.1 RTL at 625 ps, which reports the applied period as 0.625 ns (0.626 ns before the change), and at 714 ps with the released figures (run record 018). The lock and the one-character edit of ``tb/prx_tb.sv`` that must then fail the lock check come with the lock, which has not been made yet.
+   * - S4
+     - The bench's line traffic sent 8 words in 9 cycles, which is the line's 39.8 Gb/s only at 714 ps. At 625 ps it is 45.5 Gb/s, so the full and partial power runs would not be at line rate.
+     - serious
+     - Line traffic carries, in every nine cycles, the whole number of words nearest 39.81 Gb/s at the bench's period (8 at 714 ps, 7 at 625 ps). The speed grade's power runs take its own constraints, period and bank figure.
+     - ``LINE`` lines of runs ``test=full`` and ``test=partial``: each lane at line rate carried 1,554 to 1,556 words in 2,000 cycles at 625 ps (39.78 to 39.83 Gb/s) and 1,777 or 1,778 at 714 ps, as before the change (run record 018). The speed grade's own power runs are open until its layout exists.
+   * - S5
+     - ``[frozen]`` kept pins and outline but not the M8 and M9 grid under the bumps, nor the clock latency that the chip balances to (291.6 ps in sign-off's measure), and the floorplan places pins from the netlist, so a new synthesis reorders them.
+     - serious
+     - The floorplan imports 1.0's pins. ``[frozen]`` also keeps the M8, V8 and M9 layers, and a goal holds ``clock_latency_ns`` within 20 ps of 1.1's.
+     - open: ``signoff run --only frozen,goals`` on the speed grade's layout (not built yet)
+   * - S6
+     - A half period of 312.5 ps rounds at the bench's 1 ps precision, so the clock ran at 626 ps, and window times printed as cycles times 0.625 ns drifted by up to 4.6 ns from the simulated cycles.
+     - minor
+     - Both clock phases are whole picoseconds that add up to the period. Windows open on a falling edge, and their times are printed exactly.
+     - ``scripts/check_windows.py`` in ``make bench_period``: at 625 ps every ``POWER_WINDOW`` and window ``FIGURE`` time of runs ``test=full``, ``test=partial`` and ``test=idle`` equals its cycle count times 625 ps. With the previous bench all six miss, by up to 5.9 ns (run record 018).
+   * - S7
+     - The speed grade's limits set ``cells`` to 212,000 against the released 164,000, while the header spoke of the same limits.
+     - minor
+     - The ceiling is twice the measured 106,000 placed cells, as for every level, and the header says so.
+     - open: ``signoff validate`` on the speed grade's limits and the ``size`` check of its synthesis (the limits are not in the project yet)

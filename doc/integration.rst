@@ -201,7 +201,7 @@ The figures come from the final routed design (run records 012, 013 and 014; the
      - idle; the paths are configured before the window
    * - ``test=full`` (``make power``)
      - 2,000 cycles
-     - all eight at line rate, a word on eight of every nine cycles, frames of 14 to 72 bytes
+     - all eight at line rate, eight words in every nine cycles at 1.4 GHz (39.84 Gb/s), frames of 14 to 72 bytes
      - idle
    * - ``test=partial`` (``make power``)
      - 2,000 cycles

@@ -266,6 +266,7 @@ A gate beside the root cannot learn of a word in the cycle that it arrives at th
 The lane gate covers everything else. Its enable is registered beside the root from the lane's IN valid and the later stages' valids, the output queue, a waiting command, BIST and the synchronized reset. A word at the pins in cycle 0 is in IN at edge 1 and in the TAG-to-RD registers at edge 2, and the lane gate passes edge 3, which is the first edge that a gated stage needs.
 Valid bits are clocked whenever the lane clock runs, and stage gates gate only data registers, so a drained stage never repeats a word. The synchronized reset opens every gate, so an idle lane is reset too.
 A lane without words stops its clocks, and its SRAM enables are low. No SRAM is enabled in a cycle without a word or a command for it.
+The lane gate passes its last edge at most 12 cycles after the lane's last word at the pins, once that word, the forwarding history and the output queue have drained, unless a command, BIST or the reset keeps it open. With an empty output queue this is 9 or 10 cycles.
 
 Full scan uses the kit's scan flip-flops, which have no asynchronous reset, so every register has a synchronous reset behind the reset synchronizers. Chains stay within one clock domain: two a lane, one for the shared core logic and one for the APB logic. Clock gates take ``test_scan_en`` on their test enable.
 
@@ -408,3 +409,17 @@ The bank gates sit beside their banks' clock pins on the ungated branch, so each
      - 30 ps
 
 The APB clock enters on the south edge and has its own small tree to the APB registers in the shared tile.
+
+Testbench
+---------
+
+The self-checking testbench (``tb/prx_tb.sv``) drives the lanes and the APB port and checks every output word against the reference model. Its runs are listed in ``design.json``, and run ``test=workload`` measures throughput and latency.
+
+The core clock's period comes from ``+period_ns`` (0.714 ns when none is given). It is rounded to whole picoseconds, and the clock is low for half of it, rounded down, and high for the rest, so 625 ps is 312 ps low and 313 ps high. Falling edges, where the driver changes the inputs, then lie at exact multiples of the period.
+
+Line traffic stands for the lane's four OC-192 lines, 39.81 Gb/s. In every nine cycles it carries the whole number of words nearest that rate at the bench's period, 8 at 714 ps (39.84 Gb/s) and 7 at 625 ps (39.82 Gb/s), with the idle cycles at the end of the nine.
+Every run prints its clock on a ``CLOCK`` line and the words of line traffic on a ``LINE`` line. Runs ``test=full`` and ``test=partial`` also print, for each lane at line rate, the words that it carried in the window.
+
+The power runs use the windows of ``test=full`` and ``test=partial`` (2,000 cycles) and ``test=idle`` (2,500 cycles). A window opens on a falling edge, so its times (``FIGURE full_start_ns`` and the others, and the power top's ``POWER_WINDOW`` lines) are its cycle counts times the period, printed to the picosecond. The window of ``test=workload`` runs from the first to the last word of lane 0.
+The idle and partial windows open after every lane without words has drained, so ``make power`` also holds the gating rule on the routed netlist: no clock gate of such a lane may pass an edge in them.
+``make bench_period`` runs the twelve runs at another period, 625 ps by default, through sign-off's bench check, and holds the power windows to whole cycles at that period.
