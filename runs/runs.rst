@@ -186,3 +186,12 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0, and 0 sign-off DRC markers
      - 66%
+   * - 018 bench at any core period, mutants of both releases again
+     - 119993e, and with ``eco/rtl.patch``
+     - no layout run: bench at 625 and 714 ps, mutants, power of the 1.1 layout
+     - unchanged (1.1 layout)
+     - 0
+     - unchanged (1.1 layout)
+     - none
+     - unchanged
+     - 66%

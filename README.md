@@ -34,6 +34,7 @@ From a clean clone of a release's commit with an empty `build/`, `make signoff S
 | idle standard-cell power against full load | 15% | 6.7% (4.763 of 70.643 mW) | `make eco1_power` |
 | two lanes at line rate, six idle, against full load | 38% | 30.2% (21.347 of 70.643 mW) | `make eco1_power` |
 | SRAM enables on cycles without a word or access (functional mode) | none | none on all 16 banks in the idle and partial windows | `make eco1_power` |
+| clock edges from the gates of a lane without words (idle and partial windows) | none | none from the 360 gates of the idle window and the 270 of lanes 0 to 5 in the partial window (ddc58d8, record 018) | `make eco1_power` |
 | bank enables and writes in scan shift (ECO 1) | none | none on all 16 banks over 1,357 shifts of every chain (1.0: 13,861 enables and 13,811 writes) | `make eco1_checks` (scan) |
 | static IR drop per rail at the heaviest workload's busy window | 2.4% (3% at 1.25 times) | 1.59% (VDD, 11.2 mV) and 1.46% (VSS, 10.2 mV) at 205.2 mW over the busy window, each rail fed at its 12 bumps | sign-off `ir` |
 | throughput a lane | 44.8 Gb/s | 44.82 Gb/s | bench `FIGURE lane_gbps` |
@@ -45,7 +46,7 @@ From a clean clone of a release's commit with an empty `build/`, `make signoff S
 | DRC / LVS | no marker / clean | no marker outside the rules that stock blocks break (131 of 651 windows) / passes | sign-off `drc`, `lvs` |
 | equivalence of the routed netlist with the RTL | proved | proved against the patched RTL (CI), and sign-off's `equiv` and `rtl` pass (50 of 64,846 `rtl` compare points on random cycles) | CI, sign-off |
 | coverage of lines and branches | 90% | 99.6% / 99.4% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | 29 of 30 / 18 of 20 | sign-off `mutants` |
+| mutants caught, all / control | 85% / 70% | 29 of 30 / 18 of 20, again with the bench of ddc58d8 (record 018); 1.0: 27 of 30 / 19 of 20 | sign-off `mutants` |
 
 RTL freeze: the RTL is frozen at commit 119993e. Release 1.1 changes it only through `eco/rtl.patch`, which make applies to a copy. The outline is fixed at 63% starting utilization and 3:2: die 203.904 x 302.400 um (61,662 um2), core 199.584 x 298.080 um (59,492 um2), nine tiles of 66.528 x 99.360 um, 63.6% at the floorplan (record 009).
 
@@ -58,10 +59,19 @@ Open, outside the sign-off limits:
 - Figures for the SRAMs rest on the kit's typical-only view of `fakeram_256x128`, which also has no layout, so the GDS holds it as a black box and DRC and LVS take it at its LEF pins. SRAM power is the specification's 4 mW accessed and 0.2 mW deselected (sign-off adds the SRAM's Liberty power on top), not a measurement, so power and IR drop are estimates.
 - Sign-off's `equiv` and `rtl` compare with `test_scan_en` held low, so they cannot see ECO 1. Its proof is the scan testbench, which holds `test_mode` and `test_scan_en` high together: it cannot tell a gate on `test_scan_en` from one on `test_mode`, and capture cycles and the change from shift to capture are not simulated. The banks are still clocked in shift (their gates take `test_scan_en` as test enable), with their enables low.
 - Sign-off's RTL proof rests on random cycles for some of its compare points (50 of 64,846 on 20,000 random cycles, bits of lane 0's PRE-to-EX record).
-- Three mutants survive in the whole run of record 016 (29 of 30 and 18 of 20 caught; the draw moved with the patched RTL). One inverts bit 24 of a frame counter's carry term, which no run reaches, since that needs 2^24 frames. One holds lane 5's wake term high, which changes power and a command's slot but shows at no port that the bench may watch. One holds lane 6's BIST table clear high from the test's RUN state until BIST ends. The tables are already clear then, and no word or command reaches them before BIST ends, so by our reading of the RTL no port shows it; sign-off's proof did not decide it within its time.
+- Mutants that survive (record 018, both configurations run again with the bench of ddc58d8). In 1.1 three of 50: bit 24 of a frame counter's carry term inverted, lane 5's wake term held high, and lane 6's BIST table clear held high from RUN until BIST ends. In 1.0 four of 50: the same counter mutant, two more in counter carries (bits 25 and 28 on), and the wake term. No bench run can catch them. The counter mutants act only after 2^24 or more counted frames, at least 8.4 million cycles against the bench's 40 s, and the counters are cleared by reset and read-only, while sign-off fails a bench that reaches inside the design. The wake mutant keeps the lane clock running in idle, which no port shows, so the gating rule is held by `make power` on the routed netlist instead (no gate of a lane without words passes an edge in the idle and partial windows). The BIST clear is never met by a table write, because words and commands wait for `bist_active` to fall, which it does on the clear's own edge.
 - DRC runs on the windows that sign-off draws, not on the whole die (131 of the die's 651 windows).
 - The bench is known to work at eight lanes only, the count that the requirements fix (record 008).
+- The 1.6 GHz speed grade (PRX-1600): the bench runs at 625 ps (below), and its lock, layout and sign-off are not started. Of the speed grade's review findings, S3, S4 and S6 (the bench) are covered, and S1, S2, S5 and S7 stay open until its layout exists (`doc/design_review.rst`). The bench has not run on the netlists at 625 ps.
 - A reset pulse with no rising edge of its clock in it is not seen by the synchronizers, which have no asynchronous element; the interface notes give the least widths (two cycles of the reset's own clock).
+
+## Testbench
+
+The bench (`tb/prx_tb.sv`) takes the core clock's period from `+period_ns`, rounds it to whole picoseconds and splits it into two whole phases (312 ps low and 313 ps high at 625 ps), so every falling edge lies at an exact multiple of the period.
+Line traffic carries, in every nine cycles, the whole number of words nearest the line's 39.81 Gb/s at that period: 8 at 714 ps and 7 at 625 ps.
+Window times are printed as cycle counts times the period, to the picosecond.
+At 714 ps every run gives the released cycle counts and windows, except that the full and partial power windows now open on a falling edge, one cycle later than before, which makes the full run 28 cycles longer (record 018).
+`make bench_period` runs the twelve runs on the 1.1 RTL at 625 ps through sign-off's bench check, where all pass, and holds the power windows to whole cycles (CI step `bench-625`).
 
 ## Using the repository
 
@@ -77,6 +87,7 @@ Open, outside the sign-off limits:
 | `make eco1_views`, `make eco1_checks`, `make eco1_power` | `make eco1` | the views and their check, the project's checks (the scan check with the bench that counts bank enables) and the power ratios of the ECO's layout | `build/prx_eco1/views/`, `build/checks/prx_eco1/`, `build/power/prx_eco1/` | about 2, 3 and 30 minutes |
 | `make eco1_scan_released` | `make eco1_src final` | the bank-counting scan bench on the 1.0 netlist, which must fail | `build/checks/cases/` | seconds |
 | `make eco1_equivalence` | `make eco1` | proves the ECO's routed netlist equal to the patched RTL, scan held off | `build/prx_eco1/equivalence/` | about a minute |
+| `make bench_period` | `make eco1_src` (made by it) | the twelve bench runs at `BENCH_PERIOD` (0.625 by default) on the design of `BENCH_CONFIG` (`signoff/prx_eco1.toml` by default) through sign-off's bench check, their `CLOCK`, `LINE` and `FIGURE` lines, then the power windows against whole cycles | `build/bench/` | about 3 minutes |
 | `make signoff` | nothing | 1.0 and ECO 1 with their views, checks and power, then the whole sign-off run of `signoff/prx_eco1.toml` (`SIGNOFF_ARGS=--record` or `--release` are passed on; `SIGNOFF_JOBS` sets its jobs, 4 by default) | `build/prx_eco1/signoff/` | 2 h 5 min with 8 jobs (record 016) |
 | `make signoff_released` | nothing | the same for the 1.0 layout with `signoff/prx.toml` | `build/prx/signoff/` | 2 h 7 min with 8 jobs (record 015) |
 | `make ci` | nothing | the test command of CI: sign-off of the sources (lock, design, bench, mutants, coverage), the flow at full size through detailed routing and GDS, the bump map, the hand-off views and their check, the ECO round on a damaged copy, early sign-off of the placed design, crossings and equivalence of the routed netlist, the floorplan, scan, clock, gating, SLVT and reset checks, the bad cases that each project check must fail, and ECO 1 on the layout of the same run (its sources, frozen items, routed figures, scan bench on both netlists and equivalence) | `build/` | about 70 minutes (4,118 s in record 016, beside a sign-off run) |
