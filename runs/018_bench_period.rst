@@ -191,4 +191,4 @@ Not run
 
 - The lock of ``tb/``, ``tests/power_top.sv`` and ``eco/scan_tb.patch``, and the check that a one-character edit of ``tb/prx_tb.sv`` then fails, come with the lock.
 - The bench was not run on the netlists at 625 ps (gate-level runs belong to the speed grade's sign-off), nor were power runs at 625 ps, which need the speed grade's constraints and bank figure.
-- No whole sign-off run was repeated, since no layout input changed.
+- No whole sign-off run was repeated, since no layout input changed. So the new bench has not run on the netlists (``gatesim``) at either period. Sign-off's ``power`` and ``ir`` use the workload window, which did not move in cycles; its times are now printed to the picosecond (2012.052 ns where 2012.1 was recorded).
