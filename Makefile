@@ -339,15 +339,17 @@ eco1_scan_released: eco1_src final
 # BENCH AT ANOTHER PERIOD
 # The bench's twelve runs with the core clock at BENCH_PERIOD, judged by sign-off's bench check on a copy of
 # BENCH_CONFIG's design description that states that period, then the power top's windows held to whole
-# cycles at that period. The default is the 1.1 RTL at 625 ps.
+# cycles at that period. The default is the 1.1 RTL at 625 ps. BENCH_CHECKS=bench,gatesim also runs the
+# bench on the netlists of BENCH_CONFIG's layout, which must be built first (make eco1 for the default).
 BENCH_PERIOD ?= 0.625
 BENCH_CONFIG ?= signoff/prx_eco1.toml
+BENCH_CHECKS ?= bench
 BENCH_OUT = build/bench/$(basename $(notdir $(BENCH_CONFIG)))_$(BENCH_PERIOD)
 .PHONY: bench_period
 
 bench_period: eco1_src
 	python3 scripts/bench_period.py --config $(BENCH_CONFIG) --period $(BENCH_PERIOD) --out $(BENCH_OUT)
-	signoff run $(BENCH_OUT)/bench.toml -v -j 4 --only bench --out $(BENCH_OUT)/signoff
+	signoff run $(BENCH_OUT)/bench.toml -v -j 4 --only $(BENCH_CHECKS) --out $(BENCH_OUT)/signoff
 	@grep -H "^CLOCK\|^LINE\|^FIGURE" $(BENCH_OUT)/signoff/bench/run.*.log | sed 's|^$(BENCH_OUT)/signoff/bench/run\.||; s|\.log:| |'
 	python3 scripts/check_windows.py --period $(BENCH_PERIOD) --out $(BENCH_OUT)/windows \
 	  --design $$(python3 -c 'import tomllib; print(tomllib.load(open("$(BENCH_CONFIG)", "rb"))["design"])')

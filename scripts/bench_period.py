@@ -1,12 +1,26 @@
 #!/usr/bin/env python3
 # Run as: python3 scripts/bench_period.py --config signoff/prx_eco1.toml --period 0.625 --out FOLDER
 # Writes a design description and a sign-off configuration under FOLDER that run the bench of CONFIG's
-# design with the core clock at PERIOD ns. Only the bench check is meant to be run on them.
+# design with the core clock at PERIOD ns. Only the bench and gatesim checks are meant to be run on them.
 import argparse
 import json
 import os
 import sys
 import tomllib
+
+
+def value_text(value):
+    if isinstance(value, str):
+        return json.dumps(value)
+    if isinstance(value, bool):
+        return "true" if value else "false"
+    if isinstance(value, (int, float)):
+        return str(value)
+    if isinstance(value, list):
+        return "[" + ", ".join(value_text(item) for item in value) + "]"
+    if isinstance(value, dict):
+        return "{ " + ", ".join(f"{key} = {value_text(item)}" for key, item in value.items()) + " }"
+    sys.exit(f"cannot write {value!r} into a configuration")
 
 
 def main():
@@ -36,13 +50,21 @@ def main():
         json.dump(design, handle, indent=2)
         handle.write("\n")
 
-    lines = ['kind = "block"', 'kit = "asap7"', f'design = "{design_path}"', ""]
-    for macro in config.get("macro", []):
-        lines.append("[[macro]]")
-        lines.append(f'name = "{macro["name"]}"')
-        if "model" in macro:
-            lines.append("model = [" + ", ".join(f'"{model}"' for model in macro["model"]) + "]")
-        lines.append("")
+    # the files, macros and inserted ports of CONFIG, so that gatesim can run on its netlists too
+    lines = ['kind = "block"', 'kit = "asap7"', f'design = "{design_path}"']
+    if "patience" in config:
+        lines.append(f"patience = {config['patience']}")
+    lines.append("")
+    for table in ("vars", "files"):
+        if table in config:
+            lines.append(f"[{table}]")
+            lines += [f"{key} = {value_text(value)}" for key, value in config[table].items()]
+            lines.append("")
+    for table in ("macro", "inserted"):
+        for entry in config.get(table, []):
+            lines.append(f"[[{table}]]")
+            lines += [f"{key} = {value_text(value)}" for key, value in entry.items()]
+            lines.append("")
     with open(os.path.join(arguments.out, "bench.toml"), "w") as handle:
         handle.write("\n".join(lines))
     print(f"bench of {config['design']} at {arguments.period} ns: {arguments.out}/bench.toml")
