@@ -186,9 +186,19 @@ On the 1.1 layout all 360 gates of the idle window and all 270 of the partial wi
 
 The drain time in the specification comes from a probe of the twelve bench runs on the 1.1 RTL at 714 ps, which read each lane's gate enable inside the design. It is not committed, because the bench may not reach inside. Over every closing of a lane gate that followed a word, outside BIST (which holds the gate open), the enable was last high at most 11 cycles after the lane's last word, in run ``test=overflow`` with queue waits. The common case was 8 or 9 cycles, and words dropped at TAG let the gate close sooner. The gate therefore passes its last edge at most 12 cycles after the word.
 
+Gate-level runs
+---------------
+
+The new bench also runs on the 1.1 netlists. ``signoff run signoff/prx_eco1.toml --only gatesim`` passed 24 of 24 (every run on the synthesized and the final netlist, from three random starts and from all ones, 557 s), and the same check at 625 ps (``make bench_period BENCH_CHECKS=bench,gatesim``, a design description with that period and the 1.1 layout's files) passed 24 of 24 (665 s). The netlists run without delays, so the 625 ps run tests the bench and not the layout's timing.
+
+Layouts
+-------
+
+No layout input changed. ``make eco1`` on a clean clone of b194f43 at the default eight threads rebuilt both layouts in 1,127 s, with ``final.def`` MD5 ``6a20d4991cc9c565b8dd79824cb28cd0`` (1.0) and ``2574e4992836df16124833c18831e000`` (1.1), the released ones.
+
 Not run
 -------
 
 - The lock of ``tb/``, ``tests/power_top.sv`` and ``eco/scan_tb.patch``, and the check that a one-character edit of ``tb/prx_tb.sv`` then fails, come with the lock.
-- The bench was not run on the netlists at 625 ps (gate-level runs belong to the speed grade's sign-off), nor were power runs at 625 ps, which need the speed grade's constraints and bank figure.
-- No whole sign-off run was repeated, since no layout input changed. So the new bench has not run on the netlists (``gatesim``) at either period. Sign-off's ``power`` and ``ir`` use the workload window, which did not move in cycles; its times are now printed to the picosecond (2012.052 ns where 2012.1 was recorded).
+- No power run at 625 ps, which needs the speed grade's constraints and bank figure.
+- No whole sign-off run was repeated, since no layout input changed. Sign-off's ``power`` and ``ir`` use the workload window, which did not move in cycles; its times are now printed to the picosecond (2012.052 ns where 2012.1 was recorded).

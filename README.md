@@ -87,7 +87,7 @@ At 714 ps every run gives the released cycle counts and windows, except that the
 | `make eco1_views`, `make eco1_checks`, `make eco1_power` | `make eco1` | the views and their check, the project's checks (the scan check with the bench that counts bank enables) and the power ratios of the ECO's layout | `build/prx_eco1/views/`, `build/checks/prx_eco1/`, `build/power/prx_eco1/` | about 2, 3 and 30 minutes |
 | `make eco1_scan_released` | `make eco1_src final` | the bank-counting scan bench on the 1.0 netlist, which must fail | `build/checks/cases/` | seconds |
 | `make eco1_equivalence` | `make eco1` | proves the ECO's routed netlist equal to the patched RTL, scan held off | `build/prx_eco1/equivalence/` | about a minute |
-| `make bench_period` | `make eco1_src` (made by it) | the twelve bench runs at `BENCH_PERIOD` (0.625 by default) on the design of `BENCH_CONFIG` (`signoff/prx_eco1.toml` by default) through sign-off's bench check, their `CLOCK`, `LINE` and `FIGURE` lines, then the power windows against whole cycles | `build/bench/` | about 3 minutes |
+| `make bench_period` | `make eco1_src` (made by it) | the twelve bench runs at `BENCH_PERIOD` (0.625 by default) on the design of `BENCH_CONFIG` (`signoff/prx_eco1.toml` by default) through sign-off's bench check, their `CLOCK`, `LINE` and `FIGURE` lines, then the power windows against whole cycles; `BENCH_CHECKS=bench,gatesim` also runs them on the netlists of the built layout | `build/bench/` | about 3 minutes, 12 with gatesim |
 | `make signoff` | nothing | 1.0 and ECO 1 with their views, checks and power, then the whole sign-off run of `signoff/prx_eco1.toml` (`SIGNOFF_ARGS=--record` or `--release` are passed on; `SIGNOFF_JOBS` sets its jobs, 4 by default) | `build/prx_eco1/signoff/` | 2 h 5 min with 8 jobs (record 016) |
 | `make signoff_released` | nothing | the same for the 1.0 layout with `signoff/prx.toml` | `build/prx/signoff/` | 2 h 7 min with 8 jobs (record 015) |
 | `make ci` | nothing | the test command of CI: sign-off of the sources (lock, design, bench, mutants, coverage), the flow at full size through detailed routing and GDS, the bump map, the hand-off views and their check, the ECO round on a damaged copy, early sign-off of the placed design, crossings and equivalence of the routed netlist, the floorplan, scan, clock, gating, SLVT and reset checks, the bad cases that each project check must fail, and ECO 1 on the layout of the same run (its sources, frozen items, routed figures, scan bench on both netlists and equivalence) | `build/` | about 70 minutes (4,118 s in record 016, beside a sign-off run) |
