@@ -196,6 +196,12 @@ Layouts
 
 No layout input changed. ``make eco1`` on a clean clone of b194f43 at the default eight threads rebuilt both layouts in 1,127 s, with ``final.def`` MD5 ``6a20d4991cc9c565b8dd79824cb28cd0`` (1.0) and ``2574e4992836df16124833c18831e000`` (1.1), the released ones.
 
+Local CI
+--------
+
+``.ci/run`` on a clean clone of b194f43, at CI's four threads, passed 31 of 31 steps in 3,912 s on a machine that also ran the mutants, gate-level and rebuild runs above. The new step ``bench-625`` took 167 s. Its four-thread build gave the released ``final.def`` MD5s for 1.0 and 1.1 as well.
+The later commits change the documents, and ``make bench_period``'s configuration, which then carries the layout files for gatesim; that configuration passed the bench check in the gate-level run above.
+
 Not run
 -------
 

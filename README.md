@@ -90,7 +90,7 @@ At 714 ps every run gives the released cycle counts and windows, except that the
 | `make bench_period` | `make eco1_src` (made by it) | the twelve bench runs at `BENCH_PERIOD` (0.625 by default) on the design of `BENCH_CONFIG` (`signoff/prx_eco1.toml` by default) through sign-off's bench check, their `CLOCK`, `LINE` and `FIGURE` lines, then the power windows against whole cycles; `BENCH_CHECKS=bench,gatesim` also runs them on the netlists of the built layout | `build/bench/` | about 3 minutes, 12 with gatesim |
 | `make signoff` | nothing | 1.0 and ECO 1 with their views, checks and power, then the whole sign-off run of `signoff/prx_eco1.toml` (`SIGNOFF_ARGS=--record` or `--release` are passed on; `SIGNOFF_JOBS` sets its jobs, 4 by default) | `build/prx_eco1/signoff/` | 2 h 5 min with 8 jobs (record 016) |
 | `make signoff_released` | nothing | the same for the 1.0 layout with `signoff/prx.toml` | `build/prx/signoff/` | 2 h 7 min with 8 jobs (record 015) |
-| `make ci` | nothing | the test command of CI: sign-off of the sources (lock, design, bench, mutants, coverage), the flow at full size through detailed routing and GDS, the bump map, the hand-off views and their check, the ECO round on a damaged copy, early sign-off of the placed design, crossings and equivalence of the routed netlist, the floorplan, scan, clock, gating, SLVT and reset checks, the bad cases that each project check must fail, and ECO 1 on the layout of the same run (its sources, frozen items, routed figures, scan bench on both netlists and equivalence) | `build/` | about 70 minutes (4,118 s in record 016, beside a sign-off run) |
+| `make ci` | nothing | the test command of CI: sign-off of the sources (lock, design, bench, mutants, coverage), the flow at full size through detailed routing and GDS, the bump map, the hand-off views and their check, the ECO round on a damaged copy, early sign-off of the placed design, crossings and equivalence of the routed netlist, the floorplan, scan, clock, gating, SLVT and reset checks, the bad cases that each project check must fail, ECO 1 on the layout of the same run (its sources, frozen items, routed figures, scan bench on both netlists and equivalence), and the bench at 625 ps on the 1.1 RTL | `build/` | about 65 minutes (3,912 s in record 018, on a machine shared with other runs) |
 
 `make` alone builds the GDS. `build/` is created by the first run and takes about 2.5 GB. A stage is rebuilt when the content of its inputs changes, and a run repeats exactly at a fixed `THREADS`.
 `THREADS` defaults to 8 and is one of every stage's inputs, so a command run with another value rebuilds the flow from synthesis: give every command the same value (for example `make gds final THREADS=4`). The figures in this file come from builds at 8 threads.
