@@ -62,7 +62,7 @@ Open, outside the sign-off limits:
 - Mutants that survive (record 018, both configurations run again with the bench of ddc58d8). In 1.1 three of 50: bit 24 of a frame counter's carry term inverted, lane 5's wake term held high, and lane 6's BIST table clear held high from RUN until BIST ends. In 1.0 four of 50: the same counter mutant, two more in counter carries (bits 25 and 28 on), and the wake term. No bench run can catch them. The counter mutants act only after 2^24 or more counted frames, at least 8.4 million cycles against the bench's 40 s, and the counters are cleared by reset and read-only, while sign-off fails a bench that reaches inside the design. The wake mutant keeps the lane clock running in idle, which no port shows, so the gating rule is held by `make power` on the routed netlist instead (no gate of a lane without words passes an edge in the idle and partial windows). The BIST clear is never met by a table write, because words and commands wait for `bist_active` to fall, which it does on the clear's own edge.
 - DRC runs on the windows that sign-off draws, not on the whole die (131 of the die's 651 windows).
 - The bench is known to work at eight lanes only, the count that the requirements fix (record 008).
-- The 1.6 GHz speed grade (PRX-1600): the bench runs at 625 ps (below), and its lock, layout and sign-off are not started. Of the speed grade's review findings, S3, S4 and S6 (the bench) are covered, and S1, S2, S5 and S7 stay open until its layout exists (`doc/design_review.rst`). The bench has not run on the netlists at 625 ps.
+- The 1.6 GHz speed grade (PRX-1600): the bench runs at 625 ps (below), and its lock, layout and sign-off are not started. Of the speed grade's review findings, S3, S4 and S6 (the bench) are covered, and S1, S2, S5 and S7 stay open until its layout exists (`doc/design_review.rst`). At 625 ps the bench has run on the 1.1 netlists without delays (24 of 24 gate-level runs pass), not on a layout timed for that period.
 - A reset pulse with no rising edge of its clock in it is not seen by the synchronizers, which have no asynchronous element; the interface notes give the least widths (two cycles of the reset's own clock).
 
 ## Testbench
