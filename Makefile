@@ -283,6 +283,11 @@ power_bad_cases:
 	$(call expect_miss,power_idle,python3 scripts/power_ratio.py check tests/cases/power_idle_high.rpt,MISS power_idle  17% of full)
 	$(call expect_miss,power_sram,python3 scripts/power_ratio.py check tests/cases/power_sram_idle.rpt,MISS sram_idle  lane_3_bank_B 2)
 	$(call expect_miss,power_clock,python3 scripts/power_ratio.py check tests/cases/power_clock_partial.rpt,MISS clock_partial  lane_5 3994 transitions)
+	@# A configuration without the bank figure cannot be measured, which is exit 2 and not a miss
+	@mkdir -p build/checks/cases
+	@python3 scripts/power_ratio.py run --design build/prx_eco1 --config tests/cases/power_no_macro_mw.toml \
+	  --out build/checks/cases/power_config > build/checks/cases/power_config.out 2>&1; status=$$?; \
+	  cat build/checks/cases/power_config.out; [ $$status -eq 2 ] && grep -qF 'give no positive [power] macro_mw' build/checks/cases/power_config.out
 
 ci:
 	bash scripts/ci.sh

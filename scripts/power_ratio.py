@@ -5,17 +5,18 @@ import concurrent.futures
 import glob
 import gzip
 import hashlib
+import json
 import os
 import re
 import subprocess
 import sys
 import time
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORKLOADS = ("idle", "partial", "full")
 LIMITS = {"idle": 0.15, "partial": 0.38}
 MACRO = "fakeram_256x128"
-MACRO_ACCESSED_MW = 4.0
 MACRO_DESELECTED_MW = 0.2
 LEAST_ANNOTATED = 0.95
 SIMULATION_TIMEOUT_S = 1800
@@ -42,6 +43,90 @@ def liberty_files(corner):
                 raise PowerError(f"expected one {group} {vt} {corner} library in {folder}, found {len(found)}")
             files.append(found[0])
     return files
+
+
+# BUILD SETTINGS
+# A build's core period, bank figure and functional SDC come from its sign-off configuration
+# and the files that this includes, and the layout's own settings from flow/NAME/settings.tcl.
+
+def root_path(path):
+    return path if os.path.isabs(path) else os.path.join(ROOT, path)
+
+
+def read_config(path, parents=()):
+    if os.path.abspath(root_path(path)) in parents:
+        raise PowerError(f"{path} includes itself")
+    if not os.path.isfile(root_path(path)):
+        raise PowerError(f"no sign-off configuration {path}")
+    try:
+        with open(root_path(path), "rb") as handle:
+            config = tomllib.load(handle)
+    except tomllib.TOMLDecodeError as error:
+        raise PowerError(f"{path}: {error}")
+    included = config.pop("include", [])
+    merged = {}
+    for other in [included] if isinstance(included, str) else included:
+        merge_config(merged, read_config(other, parents + (os.path.abspath(root_path(path)),)), other)
+    return merge_config(merged, config, path)
+
+
+def merge_config(into, other, source, prefix=""):
+    for key, value in other.items():
+        if key not in into:
+            into[key] = value
+        elif isinstance(value, dict) and isinstance(into[key], dict):
+            merge_config(into[key], value, source, f"{prefix}{key}.")
+        elif isinstance(value, list) and isinstance(into[key], list):
+            into[key] = into[key] + value
+        elif value != into[key]:
+            raise PowerError(f"{source} sets {prefix}{key} to {value!r}, an included file to {into[key]!r}")
+    return into
+
+
+def build_settings(design_dir, config_path):
+    name = os.path.basename(os.path.normpath(design_dir))
+    config_path = config_path or f"signoff/{name}.toml"
+    config = read_config(config_path)
+
+    macro_mw = config.get("power", {}).get("macro_mw", {}).get(MACRO)
+    if isinstance(macro_mw, bool) or not isinstance(macro_mw, (int, float)) or macro_mw <= 0:
+        raise PowerError(f"{config_path} and its includes give no positive [power] macro_mw for {MACRO}")
+
+    description = config.get("design")
+    if not isinstance(description, str):
+        raise PowerError(f"{config_path} and its includes name no design description")
+    if not os.path.isfile(root_path(description)):
+        raise PowerError(f"design description {description} of {config_path} not found")
+    try:
+        with open(root_path(description)) as handle:
+            clocks = json.load(handle).get("clocks") or []
+    except json.JSONDecodeError as error:
+        raise PowerError(f"{description}: {error}")
+    if not clocks or not isinstance(clocks[0].get("period_ns"), (int, float)) or "port" not in clocks[0]:
+        raise PowerError(f"{description} gives no port and period_ns for its first clock")
+
+    modes = config.get("mode") or []
+    sdc = modes[0].get("sdc") if modes else None
+    sdc = [sdc] if isinstance(sdc, str) else sdc
+    if not sdc:
+        raise PowerError(f"{config_path} and its includes give no SDC for a first [[mode]]")
+    if not os.path.isfile(root_path(sdc[0])):
+        raise PowerError(f"SDC {sdc[0]} of mode {modes[0].get('name')} in {config_path} not found")
+
+    settings = ["flow/settings.tcl"]
+    if os.path.isfile(root_path(f"flow/{name}/settings.tcl")):
+        settings.append(f"flow/{name}/settings.tcl")
+    return {"config": config_path, "description": description, "clock": clocks[0]["port"],
+            "period_ns": float(clocks[0]["period_ns"]), "macro_mw": float(macro_mw), "sdc": sdc[0],
+            "mode": modes[0].get("name"), "settings": settings}
+
+
+def settings_lines(build):
+    return [f"config {build['config']}",
+            f"period {build['period_ns']:g} ns, clock {build['clock']} of {build['description']}",
+            f"bank {MACRO} {build['macro_mw']:.3f} mW accessed, {MACRO_DESELECTED_MW:.3f} mW deselected",
+            f"sdc {build['sdc']}, mode {build['mode']}",
+            f"settings {' '.join(build['settings'])}"]
 
 
 # CELL MODELS
@@ -235,7 +320,7 @@ def build_simulation(netlist, rtl_dir, out_dir, threads):
     return binary, cell_types, renamed, seconds
 
 
-def read_run_log(log, workload, whole_run):
+def read_run_log(log, workload, whole_run, period_ns):
     with open(log) as handle:
         lines = handle.read().splitlines()
     errors = [line for line in lines if line.startswith("ERROR") or "BENCH FAIL" in line]
@@ -243,8 +328,13 @@ def read_run_log(log, workload, whole_run):
         raise PowerError(f"{workload} run failed: {errors[0]} (see {log})")
     if whole_run and "BENCH PASS" not in lines:
         raise PowerError(f"{workload} run ended without BENCH PASS (see {log})")
-    result = {"enables": {}, "window_enables": {}, "window": {}}
+    result = {"enables": {}, "window_enables": {}, "window": {}, "lines": [], "clock_ps": None}
     for line in lines:
+        match = re.match(r"CLOCK clk period (\d+) ps", line)
+        if match:
+            result["clock_ps"] = int(match.group(1))
+        if line.startswith("LINE "):
+            result["lines"].append(line[len("LINE "):])
         match = re.match(r"POWER_WINDOW (start|end) ([0-9.]+) ns (\d+) cycle", line)
         if match:
             result["window"][match.group(1)] = (float(match.group(2)), int(match.group(3)))
@@ -254,6 +344,9 @@ def read_run_log(log, workload, whole_run):
         match = re.match(r"SRAM_WINDOW_ENABLES (\S+) (\d+)$", line)
         if match:
             result["window_enables"][macro_name(match.group(1).rsplit(".", 1)[0])] = int(match.group(2))
+    if result["clock_ps"] != round(period_ns * 1000):
+        raise PowerError(f"{workload} run clocked at {result['clock_ps']} ps, not at the build's "
+                         f"{period_ns:g} ns (see {log})")
     if set(result["window"]) != {"start", "end"}:
         raise PowerError(f"{workload} run printed no activity window (see {log})")
     if len(result["enables"]) != 16 or len(result["window_enables"]) != 16:
@@ -300,7 +393,7 @@ def window_activity(raw, trace, window_ps, renamed):
         handle.write(text)
 
 
-def simulate(binary, renamed, workload, out_dir):
+def simulate(binary, renamed, workload, out_dir, period_ns):
     raw = os.path.join(out_dir, f"{workload}.raw.saif")
     trace = os.path.join(out_dir, f"{workload}.saif")
     for path in (raw, trace):
@@ -310,9 +403,9 @@ def simulate(binary, renamed, workload, out_dir):
     runs = {}
     for kind, plusargs in (("window", [f"+power_trace={raw}"]), ("bench", [])):
         log = os.path.join(out_dir, f"{workload}.{kind}.log")
-        seconds += run_logged([binary, f"+test={workload}", "+verilator+rand+reset+0"] + plusargs, log,
-                              SIMULATION_TIMEOUT_S)
-        runs[kind] = read_run_log(log, workload, kind == "bench")
+        seconds += run_logged([binary, f"+test={workload}", f"+period_ns={period_ns:g}", "+verilator+rand+reset+0"]
+                              + plusargs, log, SIMULATION_TIMEOUT_S)
+        runs[kind] = read_run_log(log, workload, kind == "bench", period_ns)
     if not os.path.isfile(raw) or os.path.getsize(raw) == 0:
         raise PowerError(f"{workload} run wrote no activity file {raw}")
 
@@ -323,7 +416,7 @@ def simulate(binary, renamed, workload, out_dir):
     window_activity(raw, trace, window_ps, renamed)
     return {"trace": trace, "seconds": seconds, "gates": lane_gate_transitions(trace),
             "enables": runs["bench"]["enables"],
-            "window_enables": runs["bench"]["window_enables"],
+            "window_enables": runs["bench"]["window_enables"], "lines": runs["bench"]["lines"],
             "window_cycles": window["end"][1] - window["start"][1], "window_ns": window_ps / 1000}
 
 
@@ -360,14 +453,31 @@ def macro_name(path):
 
 # POWER
 
-def measure(workload, simulation, design, out_dir):
+def measure(workload, simulation, design, build, out_dir):
     report = os.path.join(out_dir, f"{workload}.power.rpt")
+    log = os.path.join(out_dir, f"{workload}.openroad.log")
     env = dict(os.environ, POWER_NETLIST=design["netlist"], POWER_SPEF=design["spef"],
                POWER_SAIF=simulation["trace"], POWER_SCOPE="power_top/bench/dut", POWER_REPORT=report,
-               FLOW_HOME=flow_home(), SDC="constraints/func.sdc")
+               POWER_SETTINGS=" ".join(build["settings"]), FLOW_HOME=flow_home(), SDC=build["sdc"])
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1",
                os.path.join(ROOT, "scripts/power_ratio.tcl")]
-    run_logged(command, os.path.join(out_dir, f"{workload}.openroad.log"), 3600, env=env)
+    try:
+        run_logged(command, log, 3600, env=env)
+    except PowerError:
+        with open(log) as handle:
+            unmodelled = [line.split(" ", 1)[1].strip() for line in handle if line.startswith("POWER_UNMODELLED")]
+        if unmodelled:
+            raise PowerError(f"{workload}: {unmodelled[0]} (see {log})")
+        raise
+
+    # The SDC's period sets the activity of clock pins, so it must be the period that the bench ran at
+    with open(log) as handle:
+        clocks = dict(re.findall(r"^POWER_CLOCK (\S+) (\d+) ps$", handle.read(), re.M))
+    if build["clock"] not in clocks:
+        raise PowerError(f"{workload}: {build['sdc']} defines no clock on {build['clock']} (see {log})")
+    if int(clocks[build["clock"]]) != round(build["period_ns"] * 1000):
+        raise PowerError(f"{workload}: {build['sdc']} clocks {build['clock']} at {clocks[build['clock']]} ps, "
+                         f"the bench at {build['period_ns']:g} ns (see {log})")
     return read_power_report(report)
 
 
@@ -398,9 +508,10 @@ def read_power_report(path):
 
 # REPORT AND CHECK
 
-def write_report(path, context, results):
-    lines = [f"design {context['design']}", f"rtl {context['rtl']}", f"commit {context['commit']}",
-             f"corner TT, activity from the simulator over each run's window", ""]
+def write_report(path, context, build, results):
+    lines = [f"design {context['design']}", f"rtl {context['rtl']}", f"commit {context['commit']}"]
+    lines += settings_lines(build)
+    lines += [f"corner TT, activity from the simulator over each run's window", ""]
     lines.append(f"{'workload':<10}{'cycles':>8}{'cells mW':>11}{'seq mW':>9}{'comb mW':>9}{'clock mW':>10}"
                  f"{'annotated':>11}{'SRAM mW':>9}")
     for workload in WORKLOADS:
@@ -415,6 +526,9 @@ def write_report(path, context, results):
         lines.append(f"power {workload} {results[workload]['cells_mw']:.4f} mW")
     for workload in WORKLOADS:
         lines.append(f"annotated {workload} {results[workload]['annotated'] * 100:.2f}%")
+    lines.append("")
+    for workload in WORKLOADS:
+        lines += [f"line {workload} {line}" for line in results[workload]["lines"]]
     lines.append("")
     lines.append(f"{'SRAM':<14}" + "".join(f"{w + ' run':>12}{w + ' window':>15}" for w in WORKLOADS))
     for macro in sorted(results["idle"]["enables"]):
@@ -512,6 +626,8 @@ def design_context(design_dir, rtl_dir):
 
 def run(arguments):
     design_dir = arguments.design
+    build = build_settings(design_dir, arguments.config)
+    print("\n".join(settings_lines(build)))
     design = {"netlist": os.path.join(design_dir, "final.v"), "spef": os.path.join(design_dir, "final.spef")}
     for path in design.values():
         if not os.path.isfile(path):
@@ -527,20 +643,22 @@ def run(arguments):
     results = {}
     workers = max(1, min(arguments.threads, len(WORKLOADS)))
     with concurrent.futures.ThreadPoolExecutor(workers) as pool:
-        simulations = dict(zip(WORKLOADS, pool.map(lambda w: simulate(binary, renamed, w, out_dir), WORKLOADS)))
+        simulations = dict(zip(WORKLOADS, pool.map(lambda w: simulate(binary, renamed, w, out_dir, build["period_ns"]),
+                                                   WORKLOADS)))
         for workload, simulation in simulations.items():
             print(f"{workload}: {simulation['window_cycles']} cycles in the window, simulated in "
                   f"{simulation['seconds']:.0f} s")
-        powers = dict(zip(WORKLOADS, pool.map(lambda w: measure(w, simulations[w], design, out_dir), WORKLOADS)))
+        powers = dict(zip(WORKLOADS, pool.map(lambda w: measure(w, simulations[w], design, build, out_dir),
+                                              WORKLOADS)))
     for workload in WORKLOADS:
         results[workload] = {**simulations[workload], **powers[workload]}
         cycles = results[workload]["window_cycles"]
         results[workload]["sram_mw"] = sum(
-            MACRO_ACCESSED_MW * count / cycles + MACRO_DESELECTED_MW * (1 - count / cycles)
+            build["macro_mw"] * count / cycles + MACRO_DESELECTED_MW * (1 - count / cycles)
             for count in results[workload]["window_enables"].values())
 
     report = os.path.join(out_dir, "power_ratio.rpt")
-    write_report(report, design_context(design_dir, rtl_dir), results)
+    write_report(report, design_context(design_dir, rtl_dir), build, results)
     with open(report) as handle:
         print(handle.read(), end="")
     return report
@@ -551,6 +669,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--design", default="build/prx")
+    run_parser.add_argument("--config", help="sign-off configuration, signoff/NAME.toml of the build by default")
     run_parser.add_argument("--rtl-dir")
     run_parser.add_argument("--out", default="build/power")
     run_parser.add_argument("--threads", type=int, default=4)
