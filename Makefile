@@ -1,9 +1,11 @@
 include tools/tools.mk
+include tools/simulate.mk
 
 THREADS ?= 8
 LANES ?= 8
 RELEASED = build/prx
 ECO1 = build/prx_eco1
+SPEED = build/prx_1600
 BUILD ?= $(RELEASED)
 RTL_DIR ?= rtl
 RTL ?= $(RTL_DIR)/prx_pkg.sv $(filter-out $(RTL_DIR)/prx_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
@@ -34,7 +36,30 @@ shift_hold: $(BUILD)/6_shift_hold.odb
 final: $(BUILD)/final.def $(BUILD)/final.png $(BUILD)/reports/clock_final.txt $(BUILD)/reports/slew_final.txt
 gds: $(BUILD)/final.gds
 
-CLOSING = $(FLOW_COMMON) flow/closing.tcl $(wildcard constraints/*.sdc)
+SDC_FILES = $(wildcard constraints/*.sdc)
+
+# SPEED GRADE
+# PRX-1600 runs the released stage scripts through flow/prx_1600/stage.tcl, which reads its own
+# settings after the released ones and runs its own steps after a stage where it has any.
+# $(call RUN_STAGE,stage) runs a stage, $(call RUN_CHECK,script) a script in the sign-off's timer.
+ifeq ($(BUILD),$(SPEED))
+FLOW_COMMON += flow/prx_1600/settings.tcl flow/prx_1600/stage.tcl
+SDC_FILES += $(wildcard constraints/prx_1600/*.sdc)
+RUN_STAGE = SCRIPT=flow/$(1).tcl $(call LAYOUT,prx_1600/stage,$(or $(2),$(1)))
+RUN_CHECK = SCRIPT=$(1) $(call STA_CHECK,flow/prx_1600/stage.tcl)
+speed_files = $(wildcard flow/prx_1600/after_$(1).tcl flow/prx_1600/$(1)_*.tcl) \
+              $(if $(wildcard flow/prx_1600/after_$(1).tcl),flow/prx_1600/classes.tcl flow/prx_1600/slvt_swap.tcl)
+PIN_SOURCE = $(RELEASED)/final.def
+# Synthesis lets an SDC read only below its own folder and the design's; these SDCs read the shared ones
+export DESIGN_HOME = $(CURDIR)/constraints
+else
+RUN_STAGE = $(call LAYOUT,$(1),$(2))
+RUN_CHECK = $(call STA_CHECK,$(1))
+speed_files =
+PIN_SOURCE =
+endif
+
+CLOSING = $(FLOW_COMMON) flow/closing.tcl $(SDC_FILES)
 
 # INPUT HASHES
 # A stage's .inputs file holds the hashes of its inputs and settings, and is
@@ -47,20 +72,20 @@ $(BUILD)/$(1).inputs: $(2) FORCE
 endef
 
 $(eval $(call inputs,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl,LANES=$(LANES) THREADS=$(THREADS) EFFORT=$(SYNTH_EFFORT)))
-$(eval $(call inputs,1_floorplan,$(NETLIST) $(SDC) $(FLOW_COMMON) flow/floorplan.tcl,LANES=$(LANES) THREADS=$(THREADS)))
+$(eval $(call inputs,1_floorplan,$(NETLIST) $(SDC) $(FLOW_COMMON) flow/floorplan.tcl $(PIN_SOURCE) $(call speed_files,floorplan),LANES=$(LANES) THREADS=$(THREADS)))
 $(eval $(call inputs,2_pdn,$(BUILD)/1_floorplan.odb $(SDC) $(FLOW_COMMON) flow/pdn.tcl,THREADS=$(THREADS)))
 $(eval $(call inputs,3_scan_swap,$(BUILD)/2_pdn.odb $(SDC) $(FLOW_COMMON) flow/scan_swap.tcl,THREADS=$(THREADS)))
-$(eval $(call inputs,4_place,$(BUILD)/3_scan_swap.odb $(SDC) $(FLOW_COMMON) flow/place.tcl,LANES=$(LANES) THREADS=$(THREADS)))
+$(eval $(call inputs,4_place,$(BUILD)/3_scan_swap.odb $(SDC) $(FLOW_COMMON) flow/place.tcl $(call speed_files,place),LANES=$(LANES) THREADS=$(THREADS)))
 $(eval $(call inputs,trace_scan,$(BUILD)/4_place.odb $(FLOW_COMMON) flow/trace_scan.tcl,LANES=$(LANES)))
 $(eval $(call inputs,picture,$(BUILD)/4_place.def flow/picture.tcl flow/settings.tcl tools/tools.mk,))
-$(eval $(call inputs,5_cts,$(BUILD)/4_place.odb $(SDC) $(CLOSING) flow/cts.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,5_cts,$(BUILD)/4_place.odb $(SDC) $(CLOSING) flow/cts.tcl $(call speed_files,cts),THREADS=$(THREADS)))
 $(eval $(call inputs,clock_5_cts,$(BUILD)/5_cts.odb $(SDC) $(CLOSING) flow/clock_report.tcl,LANES=$(LANES)))
 $(eval $(call inputs,clock_final,$(BUILD)/final.def $(SDC) $(CLOSING) flow/clock_report.tcl,LANES=$(LANES)))
-$(eval $(call inputs,6_global_route,$(BUILD)/5_cts.odb $(SDC) $(CLOSING) flow/global_route.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,6_global_route,$(BUILD)/5_cts.odb $(SDC) $(CLOSING) flow/global_route.tcl $(call speed_files,global_route),THREADS=$(THREADS)))
 $(eval $(call inputs,congestion,$(BUILD)/6_global_route.def flow/congestion.py,))
 $(eval $(call inputs,6_shift_hold,$(BUILD)/6_global_route.odb $(SHIFT_SDC) $(CLOSING) flow/shift_hold.tcl,THREADS=$(THREADS)))
-$(eval $(call inputs,7_route,$(BUILD)/6_shift_hold.odb $(SDC) $(CLOSING) flow/route.tcl,THREADS=$(THREADS)))
-$(eval $(call inputs,final,$(BUILD)/8_eco.odb $(SDC) $(CLOSING) flow/finish.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,7_route,$(BUILD)/6_shift_hold.odb $(SDC) $(CLOSING) flow/route.tcl $(call speed_files,route),THREADS=$(THREADS)))
+$(eval $(call inputs,final,$(BUILD)/8_eco.odb $(SDC) $(CLOSING) flow/finish.tcl $(call speed_files,finish),THREADS=$(THREADS)))
 $(eval $(call inputs,final_picture,$(BUILD)/final.def flow/picture.tcl flow/settings.tcl tools/tools.mk,))
 $(eval $(call inputs,gds,$(BUILD)/final.def flow/gds.py flow/settings.tcl,))
 
@@ -69,37 +94,37 @@ $(NETLIST): $(BUILD)/synth.inputs
 	$(SYNTH) > $(BUILD)/logs/synth.log 2>&1
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.inputs
-	$(call LAYOUT,floorplan)
+	$(call RUN_STAGE,floorplan)
 
 $(BUILD)/2_pdn.odb: $(BUILD)/2_pdn.inputs
-	$(call LAYOUT,pdn)
+	$(call RUN_STAGE,pdn)
 
 $(BUILD)/3_scan_swap.odb: $(BUILD)/3_scan_swap.inputs
-	$(call LAYOUT,scan_swap)
+	$(call RUN_STAGE,scan_swap)
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs
-	$(call LAYOUT,place)
+	$(call RUN_STAGE,place)
 
 $(BUILD)/4_place.def: $(BUILD)/4_place.odb
 
 $(BUILD)/reports/scan_trace.txt: $(BUILD)/trace_scan.inputs
-	STAGE=4_place $(call LAYOUT,trace_scan)
+	STAGE=4_place $(call RUN_STAGE,trace_scan)
 
 $(BUILD)/4_place.png: $(BUILD)/picture.inputs
 	DEF=$(BUILD)/4_place.def IMAGE=$@ $(PICTURE)
 	$(call SHRINK,$@)
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
-	$(call LAYOUT,cts)
+	$(call RUN_STAGE,cts)
 
 $(BUILD)/reports/clock_5_cts.txt: $(BUILD)/clock_5_cts.inputs
-	STAGE=5_cts $(call LAYOUT,clock_report)
+	STAGE=5_cts $(call RUN_STAGE,clock_report)
 
 $(BUILD)/reports/clock_final.txt: $(BUILD)/clock_final.inputs
-	STAGE=final SPEF=$(BUILD)/final.spef $(call LAYOUT,clock_report)
+	STAGE=final SPEF=$(BUILD)/final.spef $(call RUN_STAGE,clock_report)
 
 $(BUILD)/6_global_route.odb: $(BUILD)/6_global_route.inputs
-	$(call LAYOUT,global_route)
+	$(call RUN_STAGE,global_route)
 
 $(BUILD)/6_global_route.def: $(BUILD)/6_global_route.odb
 
@@ -109,10 +134,10 @@ $(BUILD)/congestion.png: $(BUILD)/congestion.inputs
 	$(call SHRINK,$@)
 
 $(BUILD)/6_shift_hold.odb: $(BUILD)/6_shift_hold.inputs
-	$(call LAYOUT,shift_hold)
+	$(call RUN_STAGE,shift_hold)
 
 $(BUILD)/7_route.odb: $(BUILD)/7_route.inputs
-	$(call LAYOUT,route)
+	$(call RUN_STAGE,route)
 
 $(BUILD)/7_route.def: $(BUILD)/7_route.odb
 
@@ -123,7 +148,7 @@ $(eval $(call inputs,slew_7_route,$(BUILD)/7_route.def $(SDC) flow/settings.tcl 
 $(eval $(call inputs,slew_final,$(BUILD)/final.def $(SDC) flow/settings.tcl flow/slew_check.tcl,))
 
 $(BUILD)/reports/slew_%.txt: $(BUILD)/slew_%.inputs
-	DEF=$(BUILD)/$*.def OUT=$@ $(call STA_CHECK,flow/slew_check.tcl) > $(BUILD)/logs/slew_$*.log 2>&1
+	DEF=$(BUILD)/$*.def OUT=$@ $(call RUN_CHECK,flow/slew_check.tcl) > $(BUILD)/logs/slew_$*.log 2>&1
 
 # ECO
 # One incremental round on the routed database where it misses on extracted wires; where
@@ -144,10 +169,10 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
 	cp $(RELEASED)/reports/scan_chains.txt $(BUILD)/reports/
 	$(call LAYOUT,eco1)
 else
-$(eval $(call inputs,8_eco,$(BUILD)/7_route.odb $(BUILD)/reports/slew_7_route.txt $(SDC) $(SHIFT_SDC) $(CLOSING) flow/eco.tcl,THREADS=$(THREADS)))
+$(eval $(call inputs,8_eco,$(BUILD)/7_route.odb $(BUILD)/reports/slew_7_route.txt $(SDC) $(SHIFT_SDC) $(CLOSING) flow/eco.tcl $(call speed_files,eco),THREADS=$(THREADS)))
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
-	$(call LAYOUT,eco)
+	$(call RUN_STAGE,eco)
 endif
 
 eco_bad_case: $(BUILD)/7_route.odb $(BUILD)/reports/slew_7_route.txt
@@ -161,7 +186,7 @@ eco_bad_case: $(BUILD)/7_route.odb $(BUILD)/reports/slew_7_route.txt
 	@grep -Eq '^router markers +0$$' $(ECO_CASE)/reports/eco.txt
 
 $(BUILD)/final.def: $(BUILD)/final.inputs
-	$(call LAYOUT,finish)
+	$(call RUN_STAGE,finish)
 
 $(BUILD)/final.spef: $(BUILD)/final.def
 
@@ -177,24 +202,24 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 # a session of its own, from the functional SDC without its driving cells.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = SS TT FF
-VIEW_SDC = constraints/views.sdc
+VIEW_SDC = $(if $(filter $(SPEED),$(BUILD)),constraints/prx_1600/views.sdc,constraints/views.sdc)
 VIEW_FILES = $(addprefix $(VIEWS)/prx,.gds .lef .v .spef .sdc $(VIEW_CORNERS:%=_%.lib))
 .PHONY: views check_views check_views_bad_case
 
 views: $(VIEW_FILES)
 
-$(eval $(call inputs,abstract,$(BUILD)/final.def $(BUILD)/final.spef $(SDC) $(wildcard constraints/*.sdc) \
+$(eval $(call inputs,abstract,$(BUILD)/final.def $(BUILD)/final.spef $(SDC) $(SDC_FILES) \
   $(FLOW_COMMON) flow/abstract.tcl,))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call inputs,timing_model_$(corner),$(BUILD)/final.def \
-  $(BUILD)/final.spef $(wildcard constraints/*.sdc) $(FLOW_COMMON) flow/timing_model.tcl,VIEW_CORNER=$(corner))))
+  $(BUILD)/final.spef $(SDC_FILES) $(FLOW_COMMON) flow/timing_model.tcl,VIEW_CORNER=$(corner))))
 
 $(VIEWS)/prx.lef: $(BUILD)/abstract.inputs
-	$(call LAYOUT,abstract)
+	$(call RUN_STAGE,abstract)
 
 $(VIEWS)/prx.v $(VIEWS)/prx.sdc: $(VIEWS)/prx.lef
 
 $(VIEWS)/prx_%.lib: $(BUILD)/timing_model_%.inputs
-	SDC=$(VIEW_SDC) VIEW_CORNER=$* $(call LAYOUT,timing_model,timing_model_$*)
+	SDC=$(VIEW_SDC) VIEW_CORNER=$* $(call RUN_STAGE,timing_model,timing_model_$*)
 
 $(VIEWS)/prx.gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
@@ -232,7 +257,8 @@ check_gating:
 check_clock:
 	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/clock_arrival.txt
 	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final.spef OUT=$(CHECKS_OUT)/clock_arrival.txt \
-	  openroad -no_init -exit -threads 4 scripts/clock_arrival.tcl > $(CHECKS_OUT)/clock_arrival.log 2>&1
+	  $(if $(filter $(SPEED),$(BUILD)),SCRIPT=scripts/clock_arrival.tcl) openroad -no_init -exit -threads 4 \
+	  $(if $(filter $(SPEED),$(BUILD)),flow/prx_1600/stage.tcl,scripts/clock_arrival.tcl) > $(CHECKS_OUT)/clock_arrival.log 2>&1
 	python3 scripts/check_clock.py $(BUILD) --arrival $(CHECKS_OUT)/clock_arrival.txt
 
 SCAN_BENCH ?= tb/prx_scan_tb.sv
@@ -379,3 +405,48 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# SPEED GRADE PRX-1600
+# The 1.1 block (the RTL with ECO 1's patch, as make eco1_src writes it) with the core clock at
+# 625 ps, laid out anew in the released outline with the released pins and grid. Its stages are
+# the released ones, run with its own constraints and settings (see SPEED GRADE above).
+SPEED_DESIGN = prx_1600/design.json
+SPEED_MAKE = $(MAKE) --no-print-directory BUILD=$(SPEED) RTL_DIR=$(ECO1)/src/rtl SDC=constraints/prx_1600/func.sdc \
+             SCAN_BENCH=$(ECO1)/src/tb/prx_scan_tb.sv \
+             X_DESIGN="$$(python3 -c 'import json; print(*json.load(open("$(SPEED_DESIGN)"))["files"])')"
+.PHONY: prx_1600 prx_1600_place prx_1600_baseline prx_1600_views prx_1600_checks prx_1600_power prx_1600_equivalence \
+        prx_1600_bumps_check signoff_1600
+
+prx_1600_place: eco1_src gds final
+	$(SPEED_MAKE) place
+
+prx_1600: eco1_src gds final
+	$(SPEED_MAKE) gds final
+
+prx_1600_views: prx_1600
+	$(SPEED_MAKE) views
+	$(SPEED_MAKE) check_views
+
+prx_1600_checks: prx_1600
+	$(SPEED_MAKE) checks
+
+prx_1600_power: prx_1600
+	$(SPEED_MAKE) power
+
+prx_1600_bumps_check: prx_1600
+	$(SPEED_MAKE) bumps_check
+
+prx_1600_equivalence: prx_1600
+	DESIGN=$(SPEED_DESIGN) bash tools/equivalence.sh $(SPEED)/final.v $(SPEED)/synth/stages $(SPEED)/equivalence
+
+# The 1.1 layout timed at 625 ps: failing ends by class, the start of the speed grade's closure
+prx_1600_baseline: eco1
+	@mkdir -p build/prx_1600_baseline/reports
+	RESULTS=build/prx_1600_baseline BASELINE_DB=$(ECO1)/final.odb BASELINE_SPEF=$(ECO1)/final.spef \
+	  SDC=constraints/prx_1600/func.sdc SCRIPT=flow/prx_1600/baseline.tcl \
+	  $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log build/prx_1600_baseline/baseline.log \
+	  flow/prx_1600/stage.tcl > /dev/null
+	cat build/prx_1600_baseline/reports/baseline_timing.txt build/prx_1600_baseline/reports/baseline_classes.txt
+
+signoff_1600: prx_1600 prx_1600_views prx_1600_checks prx_1600_power prx_1600_bumps_check
+	signoff run signoff/prx_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SPEED)/signoff
