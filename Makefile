@@ -385,6 +385,26 @@ bench_period: eco1_src
 	python3 scripts/check_windows.py --period $(BENCH_PERIOD) --out $(BENCH_OUT)/windows \
 	  --design $$(python3 -c 'import tomllib; print(tomllib.load(open("$(BENCH_CONFIG)", "rb"))["design"])')
 
+# DRAIN TIME
+# The twelve bench runs under tests/drain_probe.sv, which times each lane gate's last edge after the lane's
+# last word against DRAIN_LIMIT cycles. The default is the 1.1 RTL at its own period.
+DRAIN_PERIOD ?= 0.714
+DRAIN_LIMIT ?= 12
+DRAIN_OUT = build/checks/drain_$(DRAIN_PERIOD)
+DRAIN_CASE = build/checks/cases/drain_gate_held
+.PHONY: drain drain_bad_case
+
+drain: eco1_src
+	SIMULATE="$(SIMULATE_ZERO)" python3 scripts/check_drain.py --design $(ECO1_DESIGN) --period $(DRAIN_PERIOD) \
+	  --limit $(DRAIN_LIMIT) --out $(DRAIN_OUT)
+
+# The case is a copy of the 1.1 RTL whose lane gates never close
+drain_bad_case: eco1_src
+	@rm -rf $(DRAIN_CASE) && mkdir -p $(DRAIN_CASE) && cp -r $(ECO1)/src/rtl $(DRAIN_CASE)/rtl
+	patch -d $(DRAIN_CASE) -p1 --no-backup-if-mismatch < tests/cases/drain_gate_held.patch
+	$(call expect_miss,drain,SIMULATE="$(SIMULATE_ZERO)" python3 scripts/check_drain.py --rtl $(DRAIN_CASE)/rtl \
+	  --out $(DRAIN_CASE)/runs,FAIL drain: 12 of 12 runs)
+
 # SIGN-OFF
 # Every stage to GDS, the hand-off views, the project's own checks, then the whole sign-off run on that layout.
 # Four jobs keep the whole run within the machine's memory at this size.

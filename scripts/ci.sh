@@ -110,6 +110,12 @@ step eco1-equivalence make eco1_equivalence
 # The twelve runs on the 1.1 RTL at 625 ps, and the power windows in whole cycles there.
 step bench-625 make bench_period BENCH_PERIOD=0.625
 
+# DRAIN TIME OF THE LANE GATES
+# The probe's bound on the 1.1 RTL at both core periods, and a copy whose gates never close.
+step drain make drain
+step drain-625 make drain DRAIN_PERIOD=0.625
+step drain-bad-case make drain_bad_case
+
 # SPEED GRADE PRX-1600
 # The 1.1 block at 625 ps, laid out anew on this run's 1.0 pins and grid, through its routed
 # database, then its frozen footprint, the patched scan bench and equivalence with the 1.1 RTL.
