@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: [DESIGN=design.json] bash tools/equivalence.sh NETLIST [STAGES [WORK]]
+# Usage: [DESIGN=design.json] [SETTINGS=FILE] bash tools/equivalence.sh NETLIST [STAGES [WORK]]
 # Proves a netlist of the flow equal to the RTL of DESIGN with eqcheck, scan held off.
 set -eu -o pipefail
 
@@ -21,8 +21,12 @@ rm -rf "$work/design" "$work/lib" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/design" "$work/lib"
 
 # LIBRARIES
+# SETTINGS names a build's own settings, read after the released ones (the speed grade's read every SLVT group)
 liberty=$(tclsh <<TCL
 source flow/settings.tcl
+foreach extra {${SETTINGS:-}} {
+    source \$extra
+}
 puts [concat \$liberty_files [tree_libraries \$corner]]
 TCL
 )
