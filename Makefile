@@ -457,7 +457,8 @@ prx_1600_bumps_check: prx_1600
 	$(SPEED_MAKE) bumps_check
 
 prx_1600_equivalence: prx_1600
-	DESIGN=$(SPEED_DESIGN) bash tools/equivalence.sh $(SPEED)/final.v $(SPEED)/synth/stages $(SPEED)/equivalence
+	DESIGN=$(SPEED_DESIGN) SETTINGS=flow/prx_1600/settings.tcl bash tools/equivalence.sh $(SPEED)/final.v \
+	  $(SPEED)/synth/stages $(SPEED)/equivalence
 
 # The 1.1 layout timed at 625 ps: failing ends by class, the start of the speed grade's closure
 prx_1600_baseline: eco1

@@ -1,3 +1,11 @@
+# NAMES
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    error "net and cell [$inst getName] share a name, which the netlist cannot hold"
+  }
+}
+
 # SLVT BY CLASS
 # Cells that a swap made SLVT and that are SLVT still, by the class of the path that took them
 set classes [dict create]

@@ -17,6 +17,17 @@ close $channel
 report_worst_slack -max > $results/reports/place_timing_swapped.txt
 report_tns >> $results/reports/place_timing_swapped.txt
 
+# NAMES
+# The stitch gives an odd chain's end inverter and its output net one name, and a netlist in
+# which a net and a cell share a name cannot be read. Such nets take a suffix.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 save_stage 4_place
 write_def $results/4_place.def
 write_verilog $results/4_place.v
