@@ -146,6 +146,18 @@ def netlist_cells(netlist):
     return cells
 
 
+def threshold_counts(netlist):
+    counts = {"R": 0, "L": 0, "SL": 0}
+    pattern = re.compile(r"^\s*[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL)\s+\S+\s*\(")
+    skipped = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)")
+    with open(netlist) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match and not skipped.match(line):
+                counts[match.group(1)] += 1
+    return counts
+
+
 def read_liberty_cells(files, wanted):
     cells = {}
     for path in files:
@@ -511,6 +523,9 @@ def read_power_report(path):
 def write_report(path, context, build, results):
     lines = [f"design {context['design']}", f"rtl {context['rtl']}", f"commit {context['commit']}"]
     lines += settings_lines(build)
+    counts = threshold_counts(os.path.join(context["design"], "final.v"))
+    lines.append(f"cells by threshold voltage: RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']} "
+                 f"(fill, decap and taps aside)")
     lines += [f"corner TT, activity from the simulator over each run's window", ""]
     lines.append(f"{'workload':<10}{'cycles':>8}{'cells mW':>11}{'seq mW':>9}{'comb mW':>9}{'clock mW':>10}"
                  f"{'annotated':>11}{'SRAM mW':>9}")
