@@ -266,7 +266,7 @@ A gate beside the root cannot learn of a word in the cycle that it arrives at th
 The lane gate covers everything else. Its enable is registered beside the root from the lane's IN valid and the later stages' valids, the output queue, a waiting command, BIST and the synchronized reset. A word at the pins in cycle 0 is in IN at edge 1 and in the TAG-to-RD registers at edge 2, and the lane gate passes edge 3, which is the first edge that a gated stage needs.
 Valid bits are clocked whenever the lane clock runs, and stage gates gate only data registers, so a drained stage never repeats a word. The synchronized reset opens every gate, so an idle lane is reset too.
 A lane without words stops its clocks, and its SRAM enables are low. No SRAM is enabled in a cycle without a word or a command for it.
-The lane gate passes its last edge at most 12 cycles after the lane's last word at the pins, once that word, the forwarding history and the output queue have drained, unless a command, BIST or the reset keeps it open. With an empty output queue this is 9 or 10 cycles.
+The lane gate passes its last edge at most 12 cycles after the lane's last word at the pins, once that word, the forwarding history and the output queue have drained, unless a command, BIST or the reset keeps it open. Without queue waits it is at most 10 cycles. ``make drain`` measures this on every bench run (run record 019).
 
 Full scan uses the kit's scan flip-flops, which have no asynchronous reset, so every register has a synchronous reset behind the reset synchronizers. Chains stay within one clock domain: two a lane, one for the shared core logic and one for the APB logic. Clock gates take ``test_scan_en`` on their test enable.
 
@@ -423,3 +423,22 @@ Every run prints its clock on a ``CLOCK`` line and the words of line traffic on 
 The power runs use the windows of ``test=full`` and ``test=partial`` (2,000 cycles) and ``test=idle`` (2,500 cycles). A window opens on a falling edge, so its times (``FIGURE full_start_ns`` and the others, and the power top's ``POWER_WINDOW`` lines) are its cycle counts times the period, printed to the picosecond. The window of ``test=workload`` runs from the first to the last word of lane 0.
 The idle and partial windows open after every lane without words has drained, so ``make power`` also holds the gating rule on the routed netlist: no clock gate of such a lane may pass an edge in them.
 ``make bench_period`` runs the twelve runs at another period, 625 ps by default, through sign-off's bench check, and holds the power windows to whole cycles at that period.
+
+Speed grade PRX-1600
+--------------------
+
+PRX-1600 is the block of release 1.1 (the RTL with ECO 1's patch) with the core clock at 625 ps (1.6 GHz) in ``func`` and ``bist``.
+It keeps the released outline, pin shapes and order, bump map and M8 and M9 grid, so it takes the released block's place in the chip, and its clock latency stays within 20 ps of release 1.1's (291.6 ps at SS in sign-off's measure).
+Every other target is unchanged. A word every cycle is now 51.2 Gb/s a lane, and the line's 39.8 Gb/s is 7 words in 9 cycles. A bank accessed every cycle counts 4.571 mW, the same 2.857 pJ an access as 4 mW at 1.4 GHz.
+
+Its constraints (``constraints/prx_1600/``) are the released ones with ``core_period`` at 625, and ``shift`` is the released mode. Its layout is built anew in ``build/prx_1600`` by the released stage scripts, run through ``flow/prx_1600/stage.tcl``, which reads the speed grade's settings after the released ones and runs its own steps after a stage:
+
+- Every SLVT Liberty group is read at SS, TT and FF in every stage, the power run and the equivalence job, and SLVT stays don't-use, so no repair, resize or hold fix chooses it.
+- The floorplan takes every signal pin's shape and place from the 1.0 layout (``build/prx/final.def``), after the released pin placement.
+- The combinational fan-in of the command result registers joins the shared region for global placement, which grows to hold it at its own density.
+- After the repair of placement, the tree and global route, and after detailed routing on extracted wires, cells on the worst three paths of every end under +10 ps take their SLVT twin, round by round. A twin has the cell's footprint and pins, so placement and wiring stay. ``reports/slvt_final.txt`` counts the SLVT cells by the class of the path that took them.
+- Global route repairs slew against 45% of the limit, since sign-off's timer reads about twice the slew of the flow's on long nets of many pins.
+
+Closure went by the plan's levers in order, judged by the failing ends of each class at placement. SLVT on failing paths and the command result's placement closed every class, so the placement of each lane's stages against the bank pins, a tree with shared leaf branches and an RTL change were not needed (run record 020).
+The loop's registers form cycles, so the tree gives them no useful skew. It is built as in the released flow, with the same skew bound.
+
