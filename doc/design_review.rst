@@ -6,7 +6,7 @@ Each row gives the failing case, the fix that the specification now carries, and
 Bench runs are named as the sign-off bench check names them (``test=NAME``).
 R1 to R13 are the findings of the first round. R14 to R19 were found later, and R19 is our own.
 E1 to E5 are the findings of the review of ECO 1 (no bank enable in scan shift), which read the ECO's plan against the requirements and the released sources.
-S1 to S7 are the findings of the review of the 1.6 GHz speed grade (PRX-1600, release 1.1 with the core clock at 625 ps), which read its plan against the requirements, the sign-off limits and the released sources. S3, S4 and S6 concern the testbench and are closed before the speed grade's layout is started. The others belong to that layout and stay open until it is built.
+S1 to S7 are the findings of the review of the 1.6 GHz speed grade (PRX-1600, release 1.1 with the core clock at 625 ps), which read its plan against the requirements, the sign-off limits and the released sources. S3, S4 and S6 concern the testbench and were closed before the speed grade's layout was started. The others are covered by runs of that layout (run records 020 and 021).
 
 Serious findings break a requirement for admitted traffic or a sign-off bar. Minor ones cost margin or hold only in a rare case.
 
@@ -143,27 +143,27 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - At 625 ps the worst released end falls to about -74 ps. EX to EX starts and ends on the same registers, and PRE to EX with EX to PRE is a cycle of two registers, so skew given to one path is taken from the other, and the 60 ps skew limit covers every sink.
      - serious
      - No useful skew on the loop. The tree puts each lane's RD, PRE and EX registers on shared leaf branches to cut the OCV on their clock paths, and closure rests on SLVT and placement, with an RTL change only where a report shows the need. The baseline by class is taken from the 1.1 database.
-     - open: failing ends by class at placement at 625 ps, before and after the SLVT swap, and the insertion and skew check of the speed grade's layout (not built yet)
+     - failing ends by class: 2,993 on the 1.1 database at 625 ps (worst -81.0 ps), 1,439 at the trial's placement, 26 once the command result's fan-in stays in the shared region and none after the SLVT swap; no class needed the tree lever or an RTL change, and the tree has the released skew bound. ``make prx_1600_checks``: insertion 338.4 ps, skew 29.6 ps, port registers within 12.0 ps of their mean (run record 020)
    * - S2
      - The released flow reads SLVT Liberty only for the clock tree and marks every SLVT cell don't-use in its closing stages, so a swapped cell has no timing arcs and is resized back. The power script reads the same libraries, so SLVT leakage drops out of the idle ratio.
      - serious
      - The speed grade's own settings read every SLVT group at SS, TT and FF in every stage and in the power script, and allow SLVT cells only where the swap puts them. The released stages' inputs stay unchanged.
-     - open: a run with one class swapped and no cell without Liberty, the power report's SLVT logic cells, and 1.0's ``final.def`` unchanged (not run yet)
+     - the speed grade's routed layout holds 858 swapped SLVT cells, counted by class in ``reports/slvt_final.txt``, and every stage, the equivalence job and the power run read their Liberty. The power script fails on a linked cell without Liberty (seen on a settings file without the SLVT tree groups), and its report counts the cells by threshold voltage (2,592 SLVT in the speed grade, 1,724 in release 1.1). 1.0 and 1.1 ``final.def`` keep their MD5 sums (run records 020 and 021)
    * - S3
      - Nobody can mend a locked file, and the bench had only run at 714 ps.
      - serious
      - The bench runs at any period, and its twelve runs pass at 625 ps on the 1.1 RTL. Then ``tb/``, ``tests/power_top.sv`` and ``eco/scan_tb.patch`` are locked with a ``tb/pending`` of one row ``*``.
-     - ``make bench_period`` (CI step ``bench-625``): all twelve runs pass in sign-off's bench check on the 1.1 RTL at 625 ps, which reports the applied period as 0.625 ns (0.626 ns before the change), and at 714 ps with the released figures (run record 018). The lock and the one-character edit of ``tb/prx_tb.sv`` that must then fail the lock check come with the lock, which has not been made yet.
+     - ``make bench_period`` (CI step ``bench-625``): all twelve runs pass in sign-off's bench check on the 1.1 RTL at 625 ps, which reports the applied period as 0.625 ns (0.626 ns before the change), and at 714 ps with the released figures (run record 018). The lock is made: ``tb/``, ``tests/power_top.sv`` and ``eco/scan_tb.patch`` equal the locked files and ``signoff lock`` passes. In a scratch clone one character added to the first line of ``tb/prx_tb.sv`` made ``signoff lock`` fail (``fail files: 1 of 12 locked files are missing or changed: tb/prx_tb.sv``, exit 1, run record 021).
    * - S4
      - The bench's line traffic sent 8 words in 9 cycles, which is the line's 39.8 Gb/s only at 714 ps. At 625 ps it is 45.5 Gb/s, so the full and partial power runs would not be at line rate.
      - serious
      - Line traffic carries, in every nine cycles, the whole number of words nearest 39.81 Gb/s at the bench's period (8 at 714 ps, 7 at 625 ps). The speed grade's power runs take its own constraints, period and bank figure.
-     - ``LINE`` lines of runs ``test=full`` and ``test=partial``: each lane at line rate carried 1,554 to 1,556 words in 2,000 cycles at 625 ps (39.78 to 39.83 Gb/s) and 1,777 or 1,778 at 714 ps, as before the change (run record 018). The speed grade's own power runs are open until its layout exists.
+     - ``LINE`` lines of runs ``test=full`` and ``test=partial``: each lane at line rate carried 1,554 to 1,556 words in 2,000 cycles at 625 ps (39.78 to 39.83 Gb/s) and 1,777 or 1,778 at 714 ps, as before the change (run record 018). The speed grade's power runs print a period of 0.625 ns, a bank figure of 4.571 mW and 7 words in every 9 cycles on each lane at line rate (run record 021).
    * - S5
      - ``[frozen]`` kept pins and outline but not the M8 and M9 grid under the bumps, nor the clock latency that the chip balances to (291.6 ps in sign-off's measure), and the floorplan places pins from the netlist, so a new synthesis reorders them.
      - serious
      - The floorplan imports 1.0's pins. ``[frozen]`` also keeps the M8, V8 and M9 layers, and a goal holds ``clock_latency_ns`` within 20 ps of 1.1's.
-     - open: ``signoff run --only frozen,goals`` on the speed grade's layout (not built yet)
+     - the floorplan imports 1.0's 853 signal pins; ``frozen`` passes 7 of 7 items (ports, pins, pin order, outline, M8, V8 and M9) against 1.0's ``final.def``, and the goal on ``clock_latency_ns`` is judged in the whole sign-off run (run record 021)
    * - S6
      - A half period of 312.5 ps rounds at the bench's 1 ps precision, so the clock ran at 626 ps, and window times printed as cycles times 0.625 ns drifted by up to 4.6 ns from the simulated cycles.
      - minor
@@ -173,4 +173,4 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - The speed grade's limits set ``cells`` to 212,000 against the released 164,000, while the header spoke of the same limits.
      - minor
      - The ceiling is twice the measured 106,000 placed cells, as for every level, and the header says so.
-     - open: ``signoff validate`` on the speed grade's limits and the ``size`` check of its synthesis (the limits are not in the project yet)
+     - ``signoff validate`` passes on the locked limits and the configuration, and ``size`` passes in the whole sign-off run (run record 021)

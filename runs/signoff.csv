@@ -24,6 +24,31 @@ prx,setup_slack_ns,0.015443
 prx,synth_cells,95244
 prx,timed_endpoints,133068
 prx,wire_length_um,862204
+prx_1600,bench_bist_cycles,2402
+prx_1600,bench_cycles,9292
+prx_1600,bench_full_end_ns,3693.75
+prx_1600,bench_full_start_ns,2443.75
+prx_1600,bench_idle_end_ns,2047.5
+prx_1600,bench_idle_start_ns,485
+prx_1600,bench_lane_gbps,51.2
+prx_1600,bench_latency_cycles,7
+prx_1600,bench_partial_end_ns,2037.5
+prx_1600,bench_partial_start_ns,787.5
+prx_1600,bench_workload_end_ns,2751.88
+prx_1600,bench_workload_start_ns,1627.5
+prx_1600,cell_area_um2,17130
+prx_1600,core_area_um2,59492
+prx_1600,die_area_um2,61660.6
+prx_1600,excepted_endpoints,1222
+prx_1600,exceptions,15
+prx_1600,hold_slack_ns,0.007461
+prx_1600,max_delays_ns,9.625
+prx_1600,period_ns,0.625
+prx_1600,power_mw,238.188
+prx_1600,setup_slack_ns,0.014927
+prx_1600,synth_cells,97188
+prx_1600,timed_endpoints,132805
+prx_1600,wire_length_um,1.01227e+06
 prx_eco1,bench_bist_cycles,2422
 prx_eco1,bench_cycles,8898
 prx_eco1,bench_full_end_ns,4315.4
