@@ -435,7 +435,7 @@ SPEED_MAKE = $(MAKE) --no-print-directory BUILD=$(SPEED) RTL_DIR=$(ECO1)/src/rtl
              SCAN_BENCH=$(ECO1)/src/tb/prx_scan_tb.sv \
              X_DESIGN="$$(python3 -c 'import json; print(*json.load(open("$(SPEED_DESIGN)"))["files"])')"
 .PHONY: prx_1600 prx_1600_place prx_1600_baseline prx_1600_views prx_1600_checks prx_1600_power prx_1600_equivalence \
-        prx_1600_bumps_check signoff_1600
+        prx_1600_bumps_check prx_1600_floorplan signoff_1600
 
 prx_1600_place: eco1_src gds final
 	$(SPEED_MAKE) place
@@ -455,6 +455,11 @@ prx_1600_power: prx_1600
 
 prx_1600_bumps_check: prx_1600
 	$(SPEED_MAKE) bumps_check
+
+# The floorplan check of the placed design, with the speed grade's settings after the released ones
+prx_1600_floorplan: prx_1600
+	openroad -python -exit scripts/check_floorplan.py $(SPEED)/4_place.def \
+	  --settings flow/settings.tcl --settings flow/prx_1600/settings.tcl
 
 prx_1600_equivalence: prx_1600
 	DESIGN=$(SPEED_DESIGN) SETTINGS=flow/prx_1600/settings.tcl bash tools/equivalence.sh $(SPEED)/final.v \

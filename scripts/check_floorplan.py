@@ -1,4 +1,5 @@
-# Run as: openroad -python -exit scripts/check_floorplan.py PLACED.def [--only NAME,...]
+# Run as: openroad -python -exit scripts/check_floorplan.py PLACED.def [--settings FILE ...] [--only NAME,...]
+# Settings files are sourced in the order given (default flow/settings.tcl), a build's own after the released ones.
 import os
 import re
 import subprocess
@@ -29,10 +30,11 @@ def report(check, passed, text):
 
 
 # SETTINGS
-def read_settings(path):
+def read_settings(paths):
+    """Sources the settings files in order, as the stages do (a build's own after the released)."""
     names = ["tech_lef", "cell_lefs", "macro_lefs", "target_utilization", "aspect_ratio",
              "macro_halo", "min_routing_layer", "max_routing_layer"]
-    script = f"source {{{path}}}\n" + "".join(f"puts [list {name} ${name}]\n" for name in names)
+    script = "".join(f"source {{{path}}}\n" for path in paths) + "".join(f"puts [list {name} ${name}]\n" for name in names)
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     settings = {}
     for line in output.splitlines():
@@ -430,20 +432,20 @@ def check_layers(block, tech):
 def main():
     arguments = sys.argv[1:]
     only = CHECKS
-    settings_path = "flow/settings.tcl"
+    settings_paths = []
     if "--only" in arguments:
         at = arguments.index("--only")
         only = arguments[at + 1].split(",")
         del arguments[at:at + 2]
-    if "--settings" in arguments:
+    while "--settings" in arguments:
         at = arguments.index("--settings")
-        settings_path = arguments[at + 1]
+        settings_paths.append(arguments[at + 1])
         del arguments[at:at + 2]
     if len(arguments) != 1 or not set(only) <= set(CHECKS):
-        print("usage: openroad -python -exit scripts/check_floorplan.py PLACED.def [--settings FILE] [--only " + ",".join(CHECKS) + "]")
+        print("usage: openroad -python -exit scripts/check_floorplan.py PLACED.def [--settings FILE ...] [--only " + ",".join(CHECKS) + "]")
         sys.exit(2)
 
-    settings = read_settings(settings_path)
+    settings = read_settings(settings_paths or ["flow/settings.tcl"])
     db = odb.dbDatabase.create()
     for lef in [settings["tech_lef"]] + tcl_list(settings["cell_lefs"]) + tcl_list(settings["macro_lefs"]):
         odb.read_lef(db, lef)

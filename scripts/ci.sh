@@ -118,11 +118,13 @@ step drain-bad-case make drain_bad_case
 
 # SPEED GRADE PRX-1600
 # The 1.1 block at 625 ps, laid out anew on this run's 1.0 pins and grid, through its routed
-# database, then its frozen footprint, the patched scan bench and equivalence with the 1.1 RTL.
+# database, then its floorplan, its frozen footprint, the patched scan bench and equivalence with
+# the 1.1 RTL.
 speed=build/prx_1600
 step prx1600-sources signoff run signoff/prx_1600.toml -j "$THREADS" --only lock,design,bench --out "$speed/signoff_sources"
 step prx1600-flow make prx_1600
 step prx1600-routed python3 scripts/check_routed.py "$speed/reports"
+step prx1600-floorplan $floorplan_check "$speed/4_place.def" --settings flow/settings.tcl --settings flow/prx_1600/settings.tcl
 step prx1600-frozen signoff run signoff/prx_1600.toml -j "$THREADS" --only frozen --out "$speed/signoff_frozen"
 step prx1600-scan-shift make check_scan BUILD="$speed" SCAN_BENCH="$eco1/src/tb/prx_scan_tb.sv"
 step prx1600-equivalence make prx_1600_equivalence
