@@ -6,7 +6,7 @@ Each row gives the failing case, the fix that the specification now carries, and
 Bench runs are named as the sign-off bench check names them (``test=NAME``).
 R1 to R13 are the findings of the first round. R14 to R19 were found later, and R19 is our own.
 E1 to E5 are the findings of the review of ECO 1 (no bank enable in scan shift), which read the ECO's plan against the requirements and the released sources.
-S1 to S7 are the findings of the review of the 1.6 GHz speed grade (PRX-1600, release 1.1 with the core clock at 625 ps), which read its plan against the requirements, the sign-off limits and the released sources. S3, S4 and S6 concern the testbench and were closed before the speed grade's layout was started. The others are covered by runs of that layout (run records 020 and 021).
+S1 to S7 are the findings of the review of the 1.6 GHz speed grade (PRX-1600, release 1.1 with the core clock at 625 ps), which read its plan against the requirements, the sign-off limits and the released sources. S3, S4 and S6 concern the testbench and were closed before the speed grade's layout was started. The others are covered by runs of that layout (run records 020 to 022).
 
 Serious findings break a requirement for admitted traffic or a sign-off bar. Minor ones cost margin or hold only in a rare case.
 
@@ -163,7 +163,7 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - ``[frozen]`` kept pins and outline but not the M8 and M9 grid under the bumps, nor the clock latency that the chip balances to (291.6 ps in sign-off's measure), and the floorplan places pins from the netlist, so a new synthesis reorders them.
      - serious
      - The floorplan imports 1.0's pins. ``[frozen]`` also keeps the M8, V8 and M9 layers, and a goal holds ``clock_latency_ns`` within 20 ps of 1.1's.
-     - the floorplan imports 1.0's 853 signal pins; ``frozen`` passes 7 of 7 items (ports, pins, pin order, outline, M8, V8 and M9) against 1.0's ``final.def``, and the goal on ``clock_latency_ns`` is judged in the whole sign-off run (run record 021)
+     - the floorplan imports 1.0's 853 signal pins; ``frozen`` passes 7 of 7 items (ports, pins, pin order, outline, M8, V8 and M9) against 1.0's ``final.def``, and the goal on ``clock_latency_ns`` passes at 0.3023 ns, 10.7 ps above release 1.1's 0.2916 ns (recorded whole run, run record 021, and release run, run record 022)
    * - S6
      - A half period of 312.5 ps rounds at the bench's 1 ps precision, so the clock ran at 626 ps, and window times printed as cycles times 0.625 ns drifted by up to 4.6 ns from the simulated cycles.
      - minor
@@ -173,4 +173,4 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - The speed grade's limits set ``cells`` to 212,000 against the released 164,000, while the header spoke of the same limits.
      - minor
      - The ceiling is twice the measured 106,000 placed cells, as for every level, and the header says so.
-     - ``signoff validate`` passes on the locked limits and the configuration, and ``size`` passes in the whole sign-off run (run record 021)
+     - ``signoff validate`` passes on the locked limits and the configuration, and ``size`` passes in the recorded whole run (run record 021) and in the release run, with 96,549 of the 212,000 cells planned (run record 022)

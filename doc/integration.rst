@@ -9,6 +9,9 @@ Release 1.1 is the 1.0 layout with ECO 1, which keeps every bank disabled while 
 The ECO adds 34 small cells and moves no cell, pin or clock tree branch, so the outline, the pins and the clock figures below hold for both releases. The ports are unchanged, and the timing models are written again from the ECO's layout.
 For the tester, a scan shift no longer reads or writes the banks, so the contexts survive shift, and the banks draw only their deselected power while the chains shift.
 
+Release 1.2 adds the speed grade PRX-1600: the block of release 1.1 with the core clock at 625 ps (1.6 GHz), laid out anew in the same outline with 1.0's pins, pin order and M8/M9 supply mesh, so that it takes the released block's place in the chip.
+Its views come from ``make prx_1600_views`` into ``build/prx_1600/views/``, with the same files and checks as below; its section near the end gives what differs.
+
 Views
 -----
 
@@ -266,3 +269,51 @@ Estimates
 In the SS and FF models the minimum period of ``clk``, and every check inside the block that starts or ends at a bank, rest on those typical delays.
 No port arc passes through a bank, because only ``clk`` reaches the banks (at their clock pins), so the arcs of the ports are computed from the corner's own cells.
 The single RC extraction adds its own error at SS and FF, which the kit does not let us size.
+
+Speed grade PRX-1600
+--------------------
+
+PRX-1600 (release 1.2) has the ports, pins, pin order, outline, bump map and M8, V8 and M9 layers of release 1.0; sign-off's ``frozen`` check holds them to 1.0's ``final.def``.
+Its cells, placement and clock trees are its own, so its netlist, SPEF and timing models differ from those of release 1.1, and the chip takes the views of ``build/prx_1600/views/``.
+``prx.sdc`` holds ``clk`` at 625 ps. The port budgets are those of release 1.1 in absolute time (lane inputs 285 ps, packet outputs 355 ps, APB 1.8 ns at 250 MHz), since they belong to the demapper and the packet buffer.
+The figures below come from the release run of commit 3bb2777 (run record 022); its sign-off figures equal those of the recorded whole run of the same layout (run record 021).
+
+.. list-table:: PRX-1600 against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - PRX-1600
+   * - core clock insertion at SS with the late derate, skew (``make checks``)
+     - 322.4 ps, 22.0 ps
+     - 338.4 ps, 29.6 ps
+   * - APB clock insertion, skew
+     - 112.2 ps, 4.6 ps
+     - 118.9 ps, 4.1 ps
+   * - sign-off's ``clock_latency_ns``
+     - 0.2916 ns
+     - 0.3023 ns, 10.7 ps above release 1.1
+   * - ``clk`` tree delay in the models, early / late, SS / TT / FF
+     - 263 / 298, 209 / 235, 178 / 202 ps
+     - 274 / 313, 216 / 246, 186 / 212 ps
+   * - ``apb_pclk`` tree delay in the models, SS / TT / FF
+     - 83 / 94, 64 / 72, 53 / 61 ps
+     - 88 / 97, 68 / 75, 56 / 64 ps
+   * - minimum period of ``clk`` in the models, SS / TT / FF
+     - 706 / 566 / 491 ps (714 ps clock)
+     - 615 / 497 / 441 ps (625 ps clock)
+   * - standard-cell power at TT, ``test=full`` / ``test=partial`` / ``test=idle``
+     - 70.6 / 21.3 / 4.8 mW
+     - 75.5 / 22.5 / 5.3 mW
+   * - SRAM power counted from the enables, same runs
+     - 57.1 / 16.7 / 3.2 mW (4 mW a bank accessed)
+     - 57.5 / 16.8 / 3.2 mW (4.571 mW a bank accessed)
+   * - ``test=workload`` power in sign-off, static drop VDD / VSS
+     - 205.2 mW, 1.59% / 1.46%
+     - 238.2 mW, 1.68% / 1.90%
+
+The chip balances the demapper and the packet buffer to the released clock latency, and PRX-1600's is within the 20 ps that the speed grade allows (a goal of its sign-off).
+Its models' clock tree delays are 7 to 15 ps longer than those of release 1.1, so a top that balances to the models sees the difference.
+SLVT cells are 2.3% of the placed cells (858 on failing data paths and 1,734 in the clock tree), against 1.6% in release 1.1 (clock tree only). The power figures above are at TT; leakage at SS was not measured for either release.
+Line traffic at 625 ps carries 7 words in every 9 cycles (39.82 Gb/s), the whole number nearest the line rate, so the full and partial figures are at line rate as at 1.4 GHz.
+The estimates above hold as well: the SRAM's typical-only view and the specification's bank figures.

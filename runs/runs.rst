@@ -195,3 +195,39 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - unchanged
      - 66%
+   * - 019 drain time of the lane gate
+     - 119993e with ``eco/rtl.patch``
+     - no layout run: drain probe at 714 and 625 ps
+     - unchanged (1.1 layout)
+     - 0
+     - unchanged (1.1 layout)
+     - none
+     - unchanged
+     - 66%
+   * - 020 PRX-1600 closure at 625 ps
+     - 119993e with ``eco/rtl.patch``
+     - baseline, trial, SLVT swap and placement of the command result, then every stage to GDS
+     - +10.3 ps
+     - 0
+     - +7.6 ps
+     - none
+     - 0
+     - 67%
+   * - 021 PRX-1600, recorded whole sign-off, checks and power
+     - 119993e with ``eco/rtl.patch``
+     - sign-off of the layout of 020
+     - +10.3 ps (sign-off +14.9 ps)
+     - 0
+     - +7.6 ps (sign-off +7.5 ps)
+     - none
+     - 0, and 0 sign-off DRC markers
+     - 67%
+   * - 022 release run of 1.2 (PRX-1600)
+     - 119993e with ``eco/rtl.patch``
+     - every stage to GDS and sign-off (``--release``) from a clean clone
+     - +10.3 ps (sign-off +14.9 ps)
+     - 0
+     - +7.6 ps (sign-off +7.5 ps)
+     - none
+     - 0, and 0 sign-off DRC markers
+     - 67%

@@ -4,8 +4,11 @@ Mitchella-PRX (`prx`) is the channelized POS/PPP receive engine of a 32-line OC-
 It takes eight 32-bit lane streams from the SONET demapper, delineates the HDLC-like frames of up to 256 paths a lane, descrambles (x^43 + 1), destuffs and checks them (CRC-16 or CRC-32, minimum and maximum length), and hands compacted 32-bit words to the packet buffer.
 Each lane keeps its path contexts in two 256x128 SRAMs and takes one word every cycle without stalling. Control is an APB4 port on its own 250 MHz clock.
 The block is one flat level on ASAP7 at 1.4 GHz: eight lanes, 16 SRAMs, about 106,000 placed cells on a 203.9 x 302.4 um die.
+The speed grade PRX-1600 (release 1.2) is the same block with the core clock at 1.6 GHz (625 ps), laid out anew in the same outline with the released pins and supply grid: about 112,000 placed cells.
 
-![routed layout](runs/prx_eco1_routed.png)
+![routed layout of release 1.1](runs/prx_eco1_routed.png)
+
+PRX-1600's routed layout is [runs/prx_1600_routed.png](runs/prx_1600_routed.png).
 
 ## Releases
 
@@ -13,56 +16,63 @@ The block is one flat level on ASAP7 at 1.4 GHz: eight lanes, 16 SRAMs, about 10
 |---|---|---|---|
 | 1.0 | 1de4170 | the RTL frozen at 119993e, the constraints, the flow to GDS with its ECO stage, the hand-off views, the bump map, the project's checks and the sign-off configuration `signoff/prx.toml` with its recorded figures | [014](runs/014_signoff.rst) (recorded whole run), [015](runs/015_release.rst) (release run) |
 | 1.1 | 33a4906 | ECO 1 on the 1.0 layout: no bank is enabled or written in scan shift. The released RTL, bench and scripts are unchanged; the RTL and scan bench changes are patches in `eco/`, the layout change is `flow/eco1.tcl` on a copy of the 1.0 database, and `signoff/prx_eco1.toml` signs it off | [016](runs/016_eco1.rst) (the ECO and its recorded whole run), [017](runs/017_release.rst) (release run) |
+| 1.2 | 3bb2777 | the speed grade PRX-1600: the 1.1 block (the RTL with `eco/rtl.patch`) with the core clock at 625 ps, laid out anew with its own constraints (`constraints/prx_1600/`), flow settings and stage hooks (`flow/prx_1600/`) in the released outline, with 1.0's pins, pin order and M8/M9 grid, signed off by `signoff/prx_1600.toml`. 1.0 and 1.1 are unchanged in it; the bench is locked | [020](runs/020_prx_1600_closure.rst) (closure), [021](runs/021_prx_1600_signoff.rst) (recorded whole run, checks, power, lock), [022](runs/022_release.rst) (release run) |
 
 Releases are named by commit: tags do not reach the landed repository, so the tag `v1.0` that record 015 once named is not on `main`.
 From a clean clone of a release's commit with an empty `build/`, `make signoff SIGNOFF_ARGS=--release` rebuilds its layout and runs its whole sign-off. At 1.1 that rebuilds the 1.0 database first (`build/prx/`, `final.def` MD5 `6a20d4991cc9c565b8dd79824cb28cd0` at 8 threads), then the ECO (`build/prx_eco1/`), and judges the ECO's layout; `make signoff_released` judges the 1.0 layout with `signoff/prx.toml`, which stays in the project (its last whole run is record 015, and CI runs its source, early and crossings checks). Record 017 made the 1.1 release run as `make signoff`'s two halves in one clone, across a fast-forward that added only the recorded figures.
+At 1.2, `make signoff_1600 SIGNOFF_ARGS=--release SIGNOFF_JOBS=8` on a clean clone of 3bb2777 with no `build/` rebuilt 1.0 (its pins and grid are PRX-1600's), the ECO's sources and PRX-1600 (`build/prx_1600/`, `final.def` MD5 `ad1adc5b71d1201c0e7b45fcdff9bdc3` at 8 threads, the same at 4), with its views, checks and power, and gave SIGNOFF PASS for `prx_1600` with the release bars in one call of 59 minutes (record 022). `make eco1` at 8 threads on the same machine rebuilt 1.0 and 1.1 with their released MD5s (record 021).
 
 ## Status
 
-**Status: release 1.1 signed off.** The release run of 33a4906 gives SIGNOFF PASS for `prx_eco1` with the release bars, nothing open and the record check passing (27 of 27 figures, record 017), and the project's checks, views and power ratios pass on the same layout. The table gives the targets against that run and the recorded whole run of the same layout (record 016), whose figures it equals. The open items below stay outside the sign-off limits.
+**Status: releases 1.1 and 1.2 signed off.** The release run of 33a4906 gives SIGNOFF PASS for `prx_eco1` (release 1.1, 1.4 GHz) with the release bars, nothing open and the record check passing (27 of 27 items, record 017). The release run of 3bb2777 gives SIGNOFF PASS for `prx_1600` (release 1.2, PRX-1600 at 1.6 GHz) with the release bars, nothing open and the record check passing (27 of 27 items, record 022). For both, the project's checks, views and power ratios pass on the same layout. The table gives the targets against those runs and the recorded whole runs of the same layouts (records 016 and 021), whose figures they equal. The release 1.1 column comes from runs of 33a4906 and the PRX-1600 column from runs of 3bb2777. The open items below stay outside the sign-off limits.
 
-| target (specification) | limit | measured | from |
-|---|---|---|---|
-| setup slack, every mode (func, shift, bist) at SS with 5% OCV and 21 ps uncertainty | 0 or more | +15.4 ps (func and bist, SS); all 54 slack items pass | sign-off `slack` |
-| hold slack, every mode at FF and TT with 8 ps uncertainty | 0 or more | +8.7 ps (func, FF); +16.5 ps at TT | sign-off `slack` |
-| routed setup / hold WNS (the flow's own extraction) | 0 or more | +8.0 ps / +10.0 ps | ECO's `final_timing.txt` |
-| core clock insertion at SS with the late derate | 380 ps | 322.4 ps | `make eco1_checks` |
-| core clock skew to every register and bank clock pin | 60 ps | 22.0 ps | `make eco1_checks` |
-| port registers against their mean | 30 ps | 12.0 ps | `make eco1_checks` |
-| SLVT share of placed cells | 28% | 1.6% (1,724 of 106,287, clock tree only) | `make eco1_checks` |
-| flip-flops behind a clock gate | 92% | 96.8% | `make eco1_checks` |
-| idle standard-cell power against full load | 15% | 6.7% (4.763 of 70.643 mW) | `make eco1_power` |
-| two lanes at line rate, six idle, against full load | 38% | 30.2% (21.347 of 70.643 mW) | `make eco1_power` |
-| SRAM enables on cycles without a word or access (functional mode) | none | none on all 16 banks in the idle and partial windows | `make eco1_power` |
-| clock edges from the gates of a lane without words (idle and partial windows) | none | none from the 360 gates of the idle window and the 270 of lanes 0 to 5 in the partial window (ddc58d8, record 018) | `make eco1_power` |
-| bank enables and writes in scan shift (ECO 1) | none | none on all 16 banks over 1,357 shifts of every chain (1.0: 13,861 enables and 13,811 writes) | `make eco1_checks` (scan) |
-| static IR drop per rail at the heaviest workload's busy window | 2.4% (3% at 1.25 times) | 1.59% (VDD, 11.2 mV) and 1.46% (VSS, 10.2 mV) at 205.2 mW over the busy window, each rail fed at its 12 bumps | sign-off `ir` |
-| throughput a lane | 44.8 Gb/s | 44.82 Gb/s | bench `FIGURE lane_gbps` |
-| latency, input word to output word | 10 cycles | 7 cycles (largest seen in the workload run) | bench `FIGURE latency_cycles` |
-| placed cells | about 106,000 (measured size, record 008) | 106,287 (106,253 of 1.0 and the ECO's 34, without fill, decap and taps) | `make eco1_checks` (SLVT count) |
-| ECO 1 against the 1.0 database | 34 cells added, none moved or removed | 34 added, 0 moved, 0 removed, 0 resized, 71 nets routed anew; ports, placement, pins, pin order, outline and clock tree unchanged | sign-off `frozen`, `goals` |
-| starting utilization, outline 3:2 with long edges west and east | 63% | 63.6%, die 203.904 x 302.400 um | floorplan report |
-| router violations, opens, shorts | none | none | sign-off `routing` |
-| DRC / LVS | no marker / clean | no marker outside the rules that stock blocks break (131 of 651 windows) / passes | sign-off `drc`, `lvs` |
-| equivalence of the routed netlist with the RTL | proved | proved against the patched RTL (CI), and sign-off's `equiv` and `rtl` pass (50 of 64,846 `rtl` compare points on random cycles) | CI, sign-off |
-| coverage of lines and branches | 90% | 99.6% / 99.4% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | 29 of 30 / 18 of 20, again with the bench of ddc58d8 (record 018); 1.0: 27 of 30 / 19 of 20 | sign-off `mutants` |
+| target (specification) | limit | release 1.1 (714 ps) | PRX-1600 (625 ps) | from |
+|---|---|---|---|---|
+| setup slack, every mode (func, shift, bist) at SS with 5% OCV and 21 ps uncertainty | 0 or more | +15.4 ps (func and bist, SS); all 54 slack items pass | +14.9 ps (func and bist, SS); all 54 slack items pass | sign-off `slack` |
+| hold slack, every mode at FF and TT with 8 ps uncertainty | 0 or more | +8.7 ps (FF); +16.5 ps at TT | +7.5 ps (FF); +14.4 ps at TT | sign-off `slack` |
+| lane inputs 285 ps, packet outputs 355 ps (absolute), APB 1.8 ns at 250 MHz, shift at 200 MHz | constrained and met | met | met | sign-off `slack`, `constrained` |
+| routed setup / hold WNS (the flow's own extraction) | 0 or more | +8.0 ps / +10.0 ps | +10.3 ps / +7.6 ps | `final_timing.txt` |
+| core clock insertion at SS with the late derate | 380 ps | 322.4 ps | 338.4 ps | `make eco1_checks`, `make prx_1600_checks` |
+| core clock skew to every register and bank clock pin (useful skew counted) | 60 ps | 22.0 ps | 29.6 ps | same |
+| port registers against their mean | 30 ps | 12.0 ps | 12.0 ps | same |
+| sign-off's clock latency, which the chip balances to | within 20 ps of 0.2916 ns (PRX-1600's goal) | 0.2916 ns | 0.3023 ns | sign-off `goals` |
+| SLVT share of placed cells | 28% | 1.6% (1,724 of 106,287, clock tree only) | 2.3% (2,592 of 112,380: 858 swapped on failing paths, 1,734 in the tree) | `make eco1_checks`, `make prx_1600_checks` |
+| flip-flops behind a clock gate | 92% | 96.8% | 96.8% | same |
+| idle standard-cell power against full load | 15% | 6.7% (4.763 of 70.643 mW) | 7.0% (5.303 of 75.451 mW) | `make eco1_power`, `make prx_1600_power` |
+| two lanes at line rate, six idle, against full load | 38% | 30.2% (21.347 of 70.643 mW) | 29.8% (22.515 of 75.451 mW) | same |
+| line traffic of the power runs | 39.81 Gb/s a lane | 8 words in 9 cycles | 7 words in 9 cycles (39.82 Gb/s) | same |
+| SRAM enables on cycles without a word or access (functional mode) | none | none on all 16 banks in the idle and partial windows | none | same |
+| clock edges from the gates of a lane without words (idle and partial windows) | none | none from the 360 gates of the idle window and the 270 of lanes 0 to 5 in the partial window (ddc58d8, record 018) | none (same gates) | same |
+| bank enables and writes in scan shift (ECO 1) | none | none on all 16 banks over 1,357 shifts of every chain (1.0: 13,861 enables and 13,811 writes) | none over 1,357 shifts | `make eco1_checks`, `make prx_1600_checks` (scan) |
+| static IR drop per rail at the heaviest workload's busy window | 2.4% (3% at 1.25 times) | 1.59% (VDD, 11.2 mV) and 1.46% (VSS, 10.2 mV) at 205.2 mW | 1.68% (VDD, 11.7 mV) and 1.90% (VSS, 13.3 mV) at 238.2 mW | sign-off `ir` |
+| throughput a lane | a word each cycle: 44.8 Gb/s at 714 ps, 51.2 Gb/s at 625 ps | 44.82 Gb/s | 51.2 Gb/s | bench `FIGURE lane_gbps` |
+| latency, input word to output word | 10 cycles | 7 cycles (largest seen in the workload run) | 7 cycles | bench `FIGURE latency_cycles` |
+| memory BIST at the core clock on the final netlist | passes | passes | passes (24 of 24 gate-level runs) | sign-off `gatesim` |
+| cells | about 106,000 placed (record 008); sign-off ceiling 164,000 and 212,000 | 106,287 placed (106,253 of 1.0 and the ECO's 34, without fill, decap and taps) | 112,380 placed; 96,549 of the 212,000 in sign-off's count | SLVT check, sign-off `size` |
+| ECO 1 against the 1.0 database | 34 cells added, none moved or removed | 34 added, 0 moved, 0 removed, 0 resized, 71 nets routed anew; ports, placement, pins, pin order, outline and clock tree unchanged | (laid out anew) | sign-off `frozen`, `goals` |
+| footprint against 1.0: ports, pins, pin order, outline, M8, V8 and M9 | unchanged | unchanged | unchanged (7 of 7) | sign-off `frozen` |
+| starting utilization, outline 3:2 with long edges west and east | 63% | 63.6%, die 203.904 x 302.400 um | 63.8%, same die | floorplan report |
+| router violations, opens, shorts | none | none | none | sign-off `routing` |
+| DRC / LVS | no marker / clean | no marker outside the rules that stock blocks break (131 of 651 windows) / passes | the same | sign-off `drc`, `lvs` |
+| equivalence of the routed netlist with the RTL | proved | proved against the patched RTL (CI), and sign-off's `equiv` and `rtl` pass (50 of 64,846 `rtl` compare points on random cycles) | proved against the patched RTL (CI), and `equiv` and `rtl` pass (40 of 64,846 on random cycles) | CI, sign-off |
+| coverage of lines and branches | 90% | 99.6% / 99.4% | 99.6% / 99.4% | sign-off `coverage` |
+| mutants caught, all / control | 85% / 70% | 29 of 30 / 18 of 20, again with the bench of ddc58d8 (record 018); 1.0: 27 of 30 / 19 of 20 | 29 of 30 / 18 of 20 | sign-off `mutants` |
 
-RTL freeze: the RTL is frozen at commit 119993e. Release 1.1 changes it only through `eco/rtl.patch`, which make applies to a copy. The outline is fixed at 63% starting utilization and 3:2: die 203.904 x 302.400 um (61,662 um2), core 199.584 x 298.080 um (59,492 um2), nine tiles of 66.528 x 99.360 um, 63.6% at the floorplan (record 009).
+RTL freeze: the RTL is frozen at commit 119993e. Releases 1.1 and 1.2 change it only through `eco/rtl.patch`, which make applies to a copy; PRX-1600 needed no RTL change of its own (record 020). The outline is fixed at 63% starting utilization and 3:2: die 203.904 x 302.400 um (61,662 um2), core 199.584 x 298.080 um (59,492 um2), nine tiles of 66.528 x 99.360 um, 63.6% at the floorplan (record 009). PRX-1600 keeps that outline, 1.0's pins and the M8/M9 grid (sign-off `frozen`), and was 63.8% at its floorplan.
 
 Power grid: M8 and M9 carry straps of both rails in turn at 5.4 um, under the 50 um bump array with VDD and VSS as a checkerboard, aligned to the die's south-west corner (specification, section Power grid; record 012).
 
-Hand-off: `make eco1_views` writes the GDS, the LEF abstract, the netlist, the SPEF, the functional SDC and timing models at SS, TT and FF of release 1.1 into `build/prx_eco1/views/` and holds them to its routed database (`make views` does the same for 1.0 in `build/prx/views/`). [doc/integration.rst](doc/integration.rst) also gives the bump map, the clock entry and the power and drop figures with their workloads.
+Hand-off: `make eco1_views` writes the GDS, the LEF abstract, the netlist, the SPEF, the functional SDC and timing models at SS, TT and FF of release 1.1 into `build/prx_eco1/views/` and holds them to its routed database (`make views` does the same for 1.0 in `build/prx/views/`, and `make prx_1600_views` for PRX-1600 in `build/prx_1600/views/`). [doc/integration.rst](doc/integration.rst) also gives the bump map, the clock entry and the power and drop figures with their workloads.
 
 Open, outside the sign-off limits:
 
-- Figures for the SRAMs rest on the kit's typical-only view of `fakeram_256x128`, which also has no layout, so the GDS holds it as a black box and DRC and LVS take it at its LEF pins. SRAM power is the specification's 4 mW accessed and 0.2 mW deselected (sign-off adds the SRAM's Liberty power on top), not a measurement, so power and IR drop are estimates.
+- Figures for the SRAMs rest on the kit's typical-only view of `fakeram_256x128`, which also has no layout, so the GDS holds it as a black box and DRC and LVS take it at its LEF pins. SRAM power is the specification's 4 mW accessed (4.571 mW at 625 ps, the same energy an access) and 0.2 mW deselected at both clocks (sign-off adds the SRAM's Liberty power on top), not a measurement, so power and IR drop are estimates. At 625 ps the paths to and from the banks have less room than at 714 ps, and they rest on the same typical view.
 - Sign-off's `equiv` and `rtl` compare with `test_scan_en` held low, so they cannot see ECO 1. Its proof is the scan testbench, which holds `test_mode` and `test_scan_en` high together: it cannot tell a gate on `test_scan_en` from one on `test_mode`, and capture cycles and the change from shift to capture are not simulated. The banks are still clocked in shift (their gates take `test_scan_en` as test enable), with their enables low.
-- Sign-off's RTL proof rests on random cycles for some of its compare points (50 of 64,846 on 20,000 random cycles, bits of lane 0's PRE-to-EX record).
-- Mutants that survive (record 018, both configurations run again with the bench of ddc58d8). In 1.1 three of 50: bit 24 of a frame counter's carry term inverted, lane 5's wake term held high, and lane 6's BIST table clear held high from RUN until BIST ends. In 1.0 four of 50: the same counter mutant, two more in counter carries (bits 25 and 28 on), and the wake term. No bench run can catch them. The counter mutants act only after 2^24 or more counted frames, at least 8.4 million cycles against the bench's 40 s, and the counters are cleared by reset and read-only, while sign-off fails a bench that reaches inside the design. The wake mutant keeps the lane clock running in idle, which no port shows, so the gating rule is held by `make power` on the routed netlist instead (no gate of a lane without words passes an edge in the idle and partial windows). The BIST clear is never met by a table write, because words and commands wait for `bist_active` to fall, which it does on the clear's own edge.
+- Sign-off's RTL proof rests on random cycles for some of its compare points (50 of 64,846 at 1.1 and 40 at 1.2, on 20,000 random cycles, bits of lane 0's PRE-to-EX record).
+- Mutants that survive (record 018, both configurations run again with the bench of ddc58d8). In 1.1 and 1.2 three of 50: bit 24 of a frame counter's carry term inverted, lane 5's wake term held high, and lane 6's BIST table clear held high from RUN until BIST ends. In 1.0 four of 50: the same counter mutant, two more in counter carries (bits 25 and 28 on), and the wake term. No bench run can catch them. The counter mutants act only after 2^24 or more counted frames, at least 8.4 million cycles against the bench's 40 s, and the counters are cleared by reset and read-only, while sign-off fails a bench that reaches inside the design. The wake mutant keeps the lane clock running in idle, which no port shows, so the gating rule is held by `make power` on the routed netlist instead (no gate of a lane without words passes an edge in the idle and partial windows). The BIST clear is never met by a table write, because words and commands wait for `bist_active` to fall, which it does on the clear's own edge.
 - DRC runs on the windows that sign-off draws, not on the whole die (131 of the die's 651 windows).
 - The bench is known to work at eight lanes only, the count that the requirements fix (record 008).
-- The 1.6 GHz speed grade (PRX-1600): the bench runs at 625 ps (below), and its lock, layout and sign-off are not started. Of the speed grade's review findings, S3, S4 and S6 (the bench) are covered, and S1, S2, S5 and S7 stay open until its layout exists (`doc/design_review.rst`). At 625 ps the bench has run on the 1.1 netlists without delays (24 of 24 gate-level runs pass), not on a layout timed for that period.
+- PRX-1600: the lane gate's drain of at most 12 cycles (specification, Clocks, gating and test) is measured by a committed probe on the 1.1 RTL at 714 and 625 ps, with no margin, and not on the speed grade's netlists (record 019). The plan's later closure levers (lane stages placed beside the bank pins, shared leaf branches for the loop, an RTL change) were not tried, since every class of failing end closed at placement without them (record 020). Leakage at SS was not measured for either speed grade. The same mutants survive as in 1.1 (record 022). The report lines of the recorded whole run were lost with the machine that ran it; its figures are in `runs/signoff.csv` and the release run of the same layout holds to them (records 021 and 022).
 - A reset pulse with no rising edge of its clock in it is not seen by the synchronizers, which have no asynchronous element; the interface notes give the least widths (two cycles of the reset's own clock).
 
 ## Testbench
@@ -90,7 +100,14 @@ At 714 ps every run gives the released cycle counts and windows, except that the
 | `make bench_period` | `make eco1_src` (made by it) | the twelve bench runs at `BENCH_PERIOD` (0.625 by default) on the design of `BENCH_CONFIG` (`signoff/prx_eco1.toml` by default) through sign-off's bench check, their `CLOCK`, `LINE` and `FIGURE` lines, then the power windows against whole cycles; `BENCH_CHECKS=bench,gatesim` also runs them on the netlists of the built layout | `build/bench/` | about 3 minutes, 12 with gatesim |
 | `make signoff` | nothing | 1.0 and ECO 1 with their views, checks and power, then the whole sign-off run of `signoff/prx_eco1.toml` (`SIGNOFF_ARGS=--record` or `--release` are passed on; `SIGNOFF_JOBS` sets its jobs, 4 by default) | `build/prx_eco1/signoff/` | 2 h 5 min with 8 jobs (record 016) |
 | `make signoff_released` | nothing | the same for the 1.0 layout with `signoff/prx.toml` | `build/prx/signoff/` | 2 h 7 min with 8 jobs (record 015) |
-| `make ci` | nothing | the test command of CI: sign-off of the sources (lock, design, bench, mutants, coverage), the flow at full size through detailed routing and GDS, the bump map, the hand-off views and their check, the ECO round on a damaged copy, early sign-off of the placed design, crossings and equivalence of the routed netlist, the floorplan, scan, clock, gating, SLVT and reset checks, the bad cases that each project check must fail, ECO 1 on the layout of the same run (its sources, frozen items, routed figures, scan bench on both netlists and equivalence), and the bench at 625 ps on the 1.1 RTL | `build/` | about 65 minutes (3,912 s in record 018, on a machine shared with other runs) |
+| `make prx_1600` | builds what it lacks (1.0 and the ECO's sources) | PRX-1600: synthesizes the patched RTL at 625 ps and runs the released stages with `constraints/prx_1600/` and `flow/prx_1600/` (SLVT swap by class, the command result's fan-in in the shared region, 1.0's pins), to fill, extraction, GDS and picture; `reports/slvt_final.txt` counts SLVT cells by class | `build/prx_1600/` | 6.5 minutes at 8 threads once 1.0 is built (record 022) |
+| `make prx_1600_place` | the same | PRX-1600 to placement, where the plan judges its levers | `build/prx_1600/` | |
+| `make prx_1600_baseline` | `make eco1` | the 1.1 database timed with PRX-1600's constraints: failing setup ends by class | `build/prx_1600_baseline/` | about a minute |
+| `make prx_1600_views`, `make prx_1600_checks`, `make prx_1600_power`, `make prx_1600_bumps_check` | `make prx_1600` | the views and their check, the project's checks (with the bank-counting scan bench), the power ratios at 625 ps with 4.571 mW a bank, and the bump feed points, of PRX-1600's layout | `build/prx_1600/views/`, `build/checks/prx_1600/`, `build/power/prx_1600/` | about 3, 3 and 10 minutes, seconds (record 022) |
+| `make prx_1600_floorplan`, `make prx_1600_equivalence` | `make prx_1600` | the floorplan check of the placed design with the speed grade's settings; the routed netlist proved equal to the patched RTL, scan held off | nothing, `build/prx_1600/equivalence/` | about a minute each |
+| `make signoff_1600` | nothing | 1.0, the ECO's sources and PRX-1600 with its views, checks and power, then the whole sign-off run of `signoff/prx_1600.toml` (`SIGNOFF_ARGS`, `SIGNOFF_JOBS` as for `make signoff`) | `build/prx_1600/signoff/` | 59 minutes with 8 jobs (release run, record 022) |
+| `make drain`, `make drain_bad_case` | `make eco1_src` (made by it) | the lane gate's drain probe on the 1.1 RTL at `DRAIN_PERIOD` (0.714 by default) against `DRAIN_LIMIT` (12 cycles), and a copy whose gates never close, which must fail | `build/checks/drain_*`, `build/checks/cases/` | seconds |
+| `make ci` | nothing | the test command of CI: sign-off of the sources (lock, design, bench, mutants, coverage), the flow at full size through detailed routing and GDS, the bump map, the hand-off views and their check, the ECO round on a damaged copy, early sign-off of the placed design, crossings and equivalence of the routed netlist, the floorplan, scan, clock, gating, SLVT and reset checks, the bad cases that each project check must fail, ECO 1 on the layout of the same run (its sources, frozen items, routed figures, scan bench on both netlists and equivalence), the bench at 625 ps on the 1.1 RTL, the drain probe, and PRX-1600 through its routed database (its sources, floorplan, frozen items, routed figures, scan bench and equivalence) | `build/` | 45 minutes (2,712 s for 40 steps on the machine of records 021 and 022, beside the release run; the PRX-1600 steps 677 s of it) |
 
 `make` alone builds the GDS. `build/` is created by the first run and takes about 2.5 GB. A stage is rebuilt when the content of its inputs changes, and a run repeats exactly at a fixed `THREADS`.
 `THREADS` defaults to 8 and is one of every stage's inputs, so a command run with another value rebuilds the flow from synthesis: give every command the same value (for example `make gds final THREADS=4`). The figures in this file come from builds at 8 threads.
