@@ -212,6 +212,7 @@ The speed grade's steps took 677 s (``prx1600-sources`` 26, ``prx1600-flow`` 464
 Its four-thread builds gave the same ``final.def`` as the eight-thread ones: ``6a20d4991cc9c565b8dd79824cb28cd0`` (1.0), ``2574e4992836df16124833c18831e000`` (1.1) and ``ad1adc5b71d1201c0e7b45fcdff9bdc3`` (PRX-1600).
 On the machine of run record 020, a local CI run of 9fd2baa beside the recorded sign-off took 6,349 s for 40 steps, of which the speed grade's took 1,640 s; the machines differ, so the two times do not compare.
 The step ``prx1600-floorplan`` (15e6bbd) came after these runs.
+A second local CI run, on a clean clone of 2a5e0a2 with an empty HOME on an otherwise quiet machine, passed 41 of 41 steps in 2,994 s (50 minutes), with the speed grade's seven steps at 761 s (``prx1600-flow`` 530, ``prx1600-floorplan`` 5) and the drain steps at 25 s, and the same three ``final.def`` MD5s.
 
 In the work tree, ``make eco1`` at 8 threads on this machine rebuilt both released layouts in 582 s with ``final.def`` MD5 ``6a20d4991cc9c565b8dd79824cb28cd0`` and ``2574e4992836df16124833c18831e000``.
 
