@@ -6,6 +6,8 @@ LANES ?= 8
 RELEASED = build/prx
 ECO1 = build/prx_eco1
 SPEED = build/prx_1600
+BASE_B = build/prx_b
+BASE_B_TRIAL = build/prx_b_trial
 BUILD ?= $(RELEASED)
 RTL_DIR ?= rtl
 RTL ?= $(RTL_DIR)/prx_pkg.sv $(filter-out $(RTL_DIR)/prx_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
@@ -52,6 +54,24 @@ speed_files = $(wildcard flow/prx_1600/after_$(1).tcl flow/prx_1600/$(1)_*.tcl) 
 PIN_SOURCE = $(RELEASED)/final.def
 # Synthesis lets an SDC read only below its own folder and the design's; these SDCs read the shared ones
 export DESIGN_HOME = $(CURDIR)/constraints
+STAGE_WRAPPER = flow/prx_1600/stage.tcl
+else ifneq ($(filter $(BUILD),$(BASE_B) $(BASE_B_TRIAL)),)
+# Base B runs the released stage scripts through flow/prx_b/stage.tcl in the same way, with the
+# speed grade's recipe, spare groups and the setup reserve. Its netlist is ECO 1's synthesis.
+FLOW_COMMON += flow/prx_b/settings.tcl flow/prx_1600/settings.tcl flow/prx_b/stage.tcl
+RUN_STAGE = SCRIPT=flow/$(1).tcl $(call LAYOUT,prx_b/stage,$(or $(2),$(1)))
+RUN_CHECK = SCRIPT=$(1) $(call STA_CHECK,flow/prx_b/stage.tcl)
+speed_files = $(wildcard flow/prx_b/after_$(1).tcl) \
+              $(if $(wildcard flow/prx_b/after_$(1).tcl),flow/prx_1600/classes.tcl flow/prx_1600/slvt_swap.tcl) \
+              $(if $(filter place,$(1)),flow/prx_b/spares.tcl flow/prx_1600/place_groups.tcl) \
+              $(if $(filter floorplan finish,$(1)),flow/prx_1600/after_$(1).tcl)
+PIN_SOURCE = $(RELEASED)/final.def
+NETLIST = $(ECO1)/synth/prx.v
+STAGE_WRAPPER = flow/prx_b/stage.tcl
+ifeq ($(BUILD),$(BASE_B_TRIAL))
+# The trial places with the released recipe and the spare groups only
+export BASE_B_RECIPE = released
+endif
 else
 RUN_STAGE = $(call LAYOUT,$(1),$(2))
 RUN_CHECK = $(call STA_CHECK,$(1))
@@ -90,8 +110,14 @@ $(eval $(call inputs,final_picture,$(BUILD)/final.def flow/picture.tcl flow/sett
 $(eval $(call inputs,gds,$(BUILD)/final.def flow/gds.py flow/settings.tcl,))
 
 # STAGES
+ifneq ($(NETLIST),$(BUILD)/synth/prx.v)
+# A netlist of another build is made by that build's own make call
+$(NETLIST):
+	@test -f $@ || { echo "no netlist $@: make it in its own build first"; exit 1; }
+else
 $(NETLIST): $(BUILD)/synth.inputs
 	$(SYNTH) > $(BUILD)/logs/synth.log 2>&1
+endif
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.inputs
 	$(call RUN_STAGE,floorplan)
@@ -257,14 +283,16 @@ check_gating:
 check_clock:
 	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/clock_arrival.txt
 	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final.spef OUT=$(CHECKS_OUT)/clock_arrival.txt \
-	  $(if $(filter $(SPEED),$(BUILD)),SCRIPT=scripts/clock_arrival.tcl) openroad -no_init -exit -threads 4 \
-	  $(if $(filter $(SPEED),$(BUILD)),flow/prx_1600/stage.tcl,scripts/clock_arrival.tcl) > $(CHECKS_OUT)/clock_arrival.log 2>&1
+	  $(if $(STAGE_WRAPPER),SCRIPT=scripts/clock_arrival.tcl) openroad -no_init -exit -threads 4 \
+	  $(or $(STAGE_WRAPPER),scripts/clock_arrival.tcl) > $(CHECKS_OUT)/clock_arrival.log 2>&1
 	python3 scripts/check_clock.py $(BUILD) --arrival $(CHECKS_OUT)/clock_arrival.txt
 
 SCAN_BENCH ?= tb/prx_scan_tb.sv
+# A layout with spare flops lists those on no chain (SCAN_SPARES), and every other flop must be on one
+SCAN_SPARES ?=
 check_scan:
 	SIMULATE="$(SIMULATE)" python3 scripts/check_scan.py $(BUILD)/final.v $(BUILD)/reports/scan_chains.txt \
-	  --bench $(SCAN_BENCH) --out $(CHECKS_OUT)/scan
+	  --bench $(SCAN_BENCH) --out $(CHECKS_OUT)/scan $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
 
 X_DESIGN ?=
 check_x:
@@ -476,3 +504,89 @@ prx_1600_baseline: eco1
 
 signoff_1600: prx_1600 prx_1600_views prx_1600_checks prx_1600_power prx_1600_bumps_check
 	signoff run signoff/prx_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SPEED)/signoff
+
+# BASE B
+# Release 1.1's function (ECO 1's patched RTL, as synthesized for ECO 1 at 714 ps) laid out anew
+# in the released outline with the released pins and grid, with spare groups across the die and
+# 60 ps of setup reserve. Its stages are the released ones (see SPEED GRADE above).
+BASE_B_DESIGN = eco/prx_eco1.json
+BASE_B_MAKE = $(MAKE) --no-print-directory BUILD=$(BASE_B) RTL_DIR=$(ECO1)/src/rtl \
+              SCAN_BENCH=$(ECO1)/src/tb/prx_scan_tb.sv SCAN_SPARES=$(BASE_B)/reports/spare_flops.txt \
+              X_DESIGN="$$(python3 -c 'import json; print(*json.load(open("$(BASE_B_DESIGN)"))["files"])')"
+.PHONY: prx_b_synth prx_b_trial prx_b_place prx_b prx_b_views prx_b_checks prx_b_power prx_b_bumps_check \
+        prx_b_floorplan prx_b_equivalence prx_b_spares prx_b_spares_bad_cases prx_b_spare_tracks \
+        prx_b_scan_bad_case signoff_b
+
+prx_b_synth: eco1_src
+	$(ECO1_MAKE) synth
+
+# The released recipe with the spare groups, placed: ends under the reserve by class
+prx_b_trial: prx_b_synth gds final
+	$(MAKE) --no-print-directory BUILD=$(BASE_B_TRIAL) RTL_DIR=$(ECO1)/src/rtl place
+	cat $(BASE_B_TRIAL)/reports/place_classes_before.txt
+
+prx_b_place: prx_b_synth gds final
+	$(BASE_B_MAKE) place
+
+prx_b: prx_b_synth gds final
+	$(BASE_B_MAKE) gds final
+
+# The spare map goes with the hand-off views
+prx_b_views: prx_b
+	$(BASE_B_MAKE) views
+	$(BASE_B_MAKE) check_views
+	python3 scripts/check_spares.py $(BASE_B)/final.def --map $(BASE_B)/views/prx_spares.txt
+
+prx_b_checks: prx_b
+	$(BASE_B_MAKE) checks
+
+prx_b_power: prx_b
+	$(BASE_B_MAKE) power
+
+prx_b_bumps_check: prx_b
+	$(BASE_B_MAKE) bumps_check
+
+prx_b_floorplan: prx_b
+	openroad -python -exit scripts/check_floorplan.py $(BASE_B)/4_place.def \
+	  --settings flow/settings.tcl --settings flow/prx_1600/settings.tcl --settings flow/prx_b/settings.tcl \
+	  --spares $(BASE_B)/reports/spare_flops.txt
+
+prx_b_equivalence: prx_b
+	DESIGN=$(BASE_B_DESIGN) SETTINGS=flow/prx_b/settings.tcl bash tools/equivalence.sh $(BASE_B)/final.v \
+	  $(ECO1)/synth/stages $(BASE_B)/equivalence
+
+# SPARE GROUPS OF BASE B
+# Make-up, reach, ties and open outputs on the placed and the final database, and three cases
+# that must fail: the released layout without spares, one spare input moved to a signal net,
+# and one group removed from a lane channel.
+SPARE_CASES = build/checks/cases/spares
+prx_b_spares: prx_b
+	python3 scripts/check_spares.py $(BASE_B)/4_place.def
+	python3 scripts/check_spares.py $(BASE_B)/final.def
+
+prx_b_spares_bad_cases: prx_b
+	$(call expect_miss,spares_none,python3 scripts/check_spares.py $(RELEASED)/4_place.def,FAIL spare_groups: no spare groups)
+	@mkdir -p $(SPARE_CASES)
+	python3 tests/cases/spares_damage.py input_on_signal $(BASE_B)/final.def $(SPARE_CASES)/input_on_signal.def
+	$(call expect_miss,spares_input,python3 scripts/check_spares.py $(SPARE_CASES)/input_on_signal.def,spare_0_NAND2x1_0 A is on net _000001_)
+	python3 tests/cases/spares_damage.py group_removed $(BASE_B)/final.def $(SPARE_CASES)/group_removed.def
+	$(call expect_miss,spares_reach,python3 scripts/check_spares.py $(SPARE_CASES)/group_removed.def,FAIL spare_reach: worst)
+	rm -f $(SPARE_CASES)/input_on_signal.def $(SPARE_CASES)/group_removed.def
+
+# Routing tracks on M2 to M5 within 5 um of each group, from the global route
+prx_b_spare_tracks: prx_b
+	python3 scripts/spare_tracks.py $(BASE_B)/6_global_route.guide $(BASE_B)/6_global_route.def \
+	  --out $(BASE_B)/reports/spare_tracks.txt
+
+# The spare list with one unused flop left off, which the scan check must name
+SPARE_LEFT_OFF = spare_57_SDFHx1_1
+prx_b_scan_bad_case: prx_b
+	@mkdir -p $(SPARE_CASES)
+	@grep -qx '$(SPARE_LEFT_OFF)' $(BASE_B)/reports/spare_flops.txt || { echo "no $(SPARE_LEFT_OFF) in the spare list"; exit 1; }
+	grep -vx '$(SPARE_LEFT_OFF)' $(BASE_B)/reports/spare_flops.txt > $(SPARE_CASES)/spare_flops.txt
+	$(call expect_miss,prx_b_scan,SIMULATE="$(SIMULATE)" python3 scripts/check_scan.py $(BASE_B)/final.v \
+	  $(BASE_B)/reports/scan_chains.txt --bench $(ECO1)/src/tb/prx_scan_tb.sv --spares $(SPARE_CASES)/spare_flops.txt \
+	  --out $(SPARE_CASES)/scan,not in the spare list (1 named as spares): $(SPARE_LEFT_OFF))
+
+signoff_b: prx_b prx_b_views prx_b_checks prx_b_power prx_b_bumps_check prx_b_spares
+	signoff run signoff/prx_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BASE_B)/signoff

@@ -35,7 +35,9 @@ set ports_late {}
 set ports_early {}
 foreach pin [get_pins -hierarchical {*/CLK */clk}] {
   if {![get_property $pin is_register_clock]} continue
-  if {[lsearch [get_full_name [get_property $pin clocks]] clk] < 0} continue
+  # Spare flops have their clock pin on a tie cell and no clock
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks] || [lsearch [get_full_name $clocks] clk] < 0} continue
   set cell [get_full_name [$pin instance]]
   if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
   set owner [owner_of $cell]

@@ -1,0 +1,1 @@
+source flow/prx_1600/after_floorplan.tcl
