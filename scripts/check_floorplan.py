@@ -1,5 +1,6 @@
 # Run as: openroad -python -exit scripts/check_floorplan.py PLACED.def [--settings FILE ...] [--only NAME,...]
 # Settings files are sourced in the order given (default flow/settings.tcl), a build's own after the released ones.
+# --spares names the unused spare flops, one a line, which are on no chain and reach no clock port.
 import os
 import re
 import subprocess
@@ -305,9 +306,14 @@ def check_orientation(block):
            if not faults else "; ".join(faults))
 
 
-def check_scan(block):
+def check_scan(block, spares=()):
     faults = []
-    flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
+    # Unused spare flops hold their clock on a tie cell and join no chain
+    every_flop = {inst.getName() for inst in block.getInsts() if is_flop(inst.getMaster())}
+    unknown = sorted(set(spares) - every_flop)
+    if unknown:
+        faults.append(f"{len(unknown)} listed spare flops are no flops here, such as {unknown[0]}")
+    flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster()) and inst.getName() not in spares]
     plain = [inst.getName() for inst in flops if not is_scan_flop(inst.getMaster())]
     if plain:
         faults.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
@@ -383,6 +389,8 @@ def check_scan(block):
             elif load.getMTerm().getName() == "SI" and load.getInst().getName() not in followers:
                 faults.append(f"synchronizer first stage {inst.getName()} shifts into {load.getInst().getName()}, not its second stage")
     summary = f"{len(flops)} scan flops in {len(outputs)} chains by domain, {stages} synchronizer first stages"
+    if spares:
+        summary = f"{len(set(spares) & every_flop)} unused spare flops apart, " + summary
     report("scan", not faults, summary + " followed by their second"
            if not faults else summary + ": " + "; ".join(faults[:10]) + (f"; {len(faults) - 10} more" if len(faults) > 10 else ""))
 
@@ -437,12 +445,21 @@ def main():
         at = arguments.index("--only")
         only = arguments[at + 1].split(",")
         del arguments[at:at + 2]
+    spares = set()
+    if "--spares" in arguments:
+        at = arguments.index("--spares")
+        with open(arguments[at + 1]) as listing:
+            spares = {line.strip() for line in listing if line.strip() and not line.startswith("#")}
+        if not spares:
+            print(f"FAIL read: spare list {arguments[at + 1]} is empty")
+            sys.exit(2)
+        del arguments[at:at + 2]
     while "--settings" in arguments:
         at = arguments.index("--settings")
         settings_paths.append(arguments[at + 1])
         del arguments[at:at + 2]
     if len(arguments) != 1 or not set(only) <= set(CHECKS):
-        print("usage: openroad -python -exit scripts/check_floorplan.py PLACED.def [--settings FILE ...] [--only " + ",".join(CHECKS) + "]")
+        print("usage: openroad -python -exit scripts/check_floorplan.py PLACED.def [--settings FILE ...] [--spares FILE] [--only " + ",".join(CHECKS) + "]")
         sys.exit(2)
 
     settings = read_settings(settings_paths or ["flow/settings.tcl"])
@@ -469,7 +486,7 @@ def main():
     if "orientation" in only:
         check_orientation(block)
     if "scan" in only:
-        check_scan(block)
+        check_scan(block, spares)
     if "layers" in only:
         check_layers(block, db.getTech())
 

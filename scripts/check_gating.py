@@ -11,6 +11,9 @@ CLOCK_PORTS = ("clk", "apb_pclk")
 FLOP = re.compile(r"^(S?DFF|SDF)")
 REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV|CKBUF)")
 CLOCK_GATE = re.compile(r"^ICG")
+# A flop whose clock is held by a tie cell, as the unused spare flops are, counts as a flop without a gate
+TIE_LOW = re.compile(r"^TIELO")
+TIED_LOW = "tied low"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
@@ -136,6 +139,8 @@ def main():
                 net = pins["CLK"][0]
             elif REPEATER.match(master):
                 net = pins["A"][0]
+            elif TIE_LOW.match(master) and pin == "L":
+                return TIED_LOW, gates
             else:
                 return f"{master} {name}/{pin}", gates
         return f"loop at {net}", gates
@@ -143,6 +148,7 @@ def main():
     flops = Counter()
     gated = Counter()
     strays = []
+    tied = []
     for name, (master, pins) in cells.items():
         if not FLOP.match(master):
             continue
@@ -150,6 +156,10 @@ def main():
             strays.append(f"{name}: no clock pin")
             continue
         root, gates = trace(pins["CLK"][0])
+        if root == TIED_LOW:
+            flops[root] += 1
+            tied.append(name)
+            continue
         if root not in CLOCK_PORTS:
             strays.append(f"{name}: clock from {root}")
             continue
@@ -167,7 +177,15 @@ def main():
         if flops[port]:
             print(f"{port:<10} {flops[port]:7d} {gated[port]:7d} {100.0 * gated[port] / flops[port]:6.1f}%")
     share = 100.0 * sum(gated.values()) / total
+    if flops[TIED_LOW]:
+        print(f"{TIED_LOW:<10} {flops[TIED_LOW]:7d} {0:7d} {0:6.1f}%")
     print(f"{'all':<10} {total:7d} {sum(gated.values()):7d} {share:6.1f}%")
+    if flops[TIED_LOW]:
+        print(f"flops with the clock tied low: {flops[TIED_LOW]}, counted as flops without a gate")
+        # spare flops are tied by design; any other is named, since it never takes data
+        others = sorted(name for name in tied if not name.startswith("spare_"))
+        if others:
+            print(f"  of which {len(others)} not named spare_*: {', '.join(others[:10])}")
     for line in strays[:10]:
         print(f"  {line}")
     if strays:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # Run as: SIMULATE="..." python3 scripts/check_scan.py NETLIST CHAIN_REPORT --out FOLDER [--bench FILE]
+#                                [--spares FILE]
 import argparse
 import os
 import re
@@ -8,7 +9,7 @@ import subprocess
 import sys
 from collections import defaultdict
 
-from check_gating import default_lefs, pin_directions, read_netlist
+from check_gating import FLOP, default_lefs, pin_directions, read_netlist
 
 KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
@@ -16,6 +17,9 @@ KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
 SRAM_MODEL = "tb/fakeram_256x128.sv"
 TIME_LIMIT_S = 600
 BANK_LINE = re.compile(r"bank lane (\d+) ([AB])  enables (\d+) \(x (\d+)\)  writes (\d+) \(x (\d+)\)$")
+# Names that flow/prx_b/spares.tcl gives its flops; only a hint, the list of --spares is judged
+SPARE_NAME = re.compile(r"spare_(\d+)_(SDF\w*|DFF\w*)_(\d+)$")
+SHOWN = 10
 
 
 def chain_lengths(path):
@@ -37,6 +41,7 @@ def chain_lengths(path):
 
 
 # Each link is followed through repeaters to the next SI pin or to the scan output.
+# Gives the length of each chain, the flops that the chains reach and every flop of the netlist.
 def traced_lengths(netlist, chains):
     directions = pin_directions(default_lefs())
     cells, aliases, _ = read_netlist(netlist)
@@ -70,6 +75,7 @@ def traced_lengths(netlist, chains):
         return "end", net
 
     lengths = {}
+    reached = set()
     for chain in range(chains):
         net = f"test_scan_in[{chain}]"
         flops = 0
@@ -77,11 +83,95 @@ def traced_lengths(netlist, chains):
             kind, stop = next_stop(net)
             if kind == "flop":
                 flops += 1
+                reached.add(stop)
                 net = cells[stop][1]["QN"][0]
                 continue
             lengths[chain] = flops if stop == f"test_scan_out[{chain}]" else f"ends at {stop}"
             break
-    return lengths
+    every_flop = {name: master for name, (master, _) in cells.items() if FLOP.match(master)}
+    return lengths, reached, every_flop
+
+
+def read_spares(path):
+    """Instance names, one a line; blank lines and lines starting with # are skipped."""
+    names = []
+    with open(path) as listing:
+        for line in listing:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                names.append(line)
+    return names
+
+
+def compact(names):
+    """Names as spare_*_KIND_INDEX with their group numbers in ranges, the others one by one."""
+    groups = defaultdict(list)
+    others = []
+    for name in names:
+        match = SPARE_NAME.match(name)
+        if match:
+            groups[match.group(2), int(match.group(3))].append(int(match.group(1)))
+        else:
+            others.append(name)
+    lines = []
+    for (kind, index), numbers in sorted(groups.items()):
+        numbers.sort()
+        ranges = []
+        for number in numbers:
+            if ranges and number == ranges[-1][1] + 1:
+                ranges[-1][1] = number
+            else:
+                ranges.append([number, number])
+        text = ", ".join(f"{low}" if low == high else f"{low}-{high}" for low, high in ranges)
+        lines.append(f"spare_G_{kind}_{index} ({len(numbers)}) for G in {text}")
+    return lines + sorted(others)
+
+
+def shown(names):
+    names = sorted(names)
+    return ", ".join(names[:SHOWN]) + (f" and {len(names) - SHOWN} more" if len(names) > SHOWN else "")
+
+
+def counted(count, thing):
+    return f"{count} {thing}" if count == 1 else f"{count} {thing}s"
+
+
+# Every flop is on a chain or is an unused spare of the list; returns the FAIL lines.
+def flop_cover(reached, every_flop, spare_names):
+    spares = set()
+    strange = set()
+    for name in spare_names or []:
+        if name not in every_flop and "\\" + name in every_flop:
+            name = "\\" + name
+        if name in every_flop:
+            spares.add(name)
+        else:
+            strange.add(name)
+    on_chain = reached & set(every_flop)
+    stray = set(every_flop) - reached - spares
+    chained = spares & reached
+    unused = spares - reached
+    print(f"flops in the netlist: {len(every_flop)}, on the chains: {len(on_chain)}, on no chain: "
+          f"{len(every_flop) - len(on_chain)}")
+    if spare_names is not None:
+        print(f"spare flops unused: {len(unused)}")
+        for line in compact(unused):
+            print(f"  {line}")
+    faults = []
+    if stray:
+        # the names only help to find a list that is missing or out of date
+        named = sum(1 for name in stray if SPARE_NAME.match(name))
+        hint = ""
+        if named:
+            hint = f" ({named} named as spares{'' if spare_names is not None else ', no --spares list given'})"
+        faults.append(f"FAIL scan: {counted(len(stray), 'flop')} on no chain and not in the spare list{hint}: "
+                      f"{shown(stray)}")
+    if strange:
+        faults.append(f"FAIL scan: {counted(len(strange), 'name')} in the spare list not a flop of the netlist: "
+                      f"{shown(strange)}")
+    if chained:
+        faults.append(f"FAIL scan: {counted(len(chained), 'flop')} in the spare list on a chain: {shown(chained)}")
+    return faults
 
 
 # Cell models at the other thresholds are the kit's RVT models under the other names.
@@ -104,6 +194,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", 8)))
     parser.add_argument("--bench", default="tb/prx_scan_tb.sv")
+    parser.add_argument("--spares", help="unused spare flops, one instance name a line, on no chain by design")
     args = parser.parse_args()
 
     command = shlex.split(os.environ.get("SIMULATE", ""))
@@ -120,15 +211,29 @@ def main():
     if sorted(lengths) != list(range(expected)):
         print(f"FAIL scan: the report lists chains {sorted(lengths)}, not 0 to {expected - 1}")
         return 2
+    spare_names = None
+    if args.spares:
+        try:
+            spare_names = read_spares(args.spares)
+        except OSError as error:
+            print(f"FAIL scan: {error}")
+            return 2
+        repeated = len(spare_names) - len(set(spare_names))
+        print(f"read {args.spares}: {counted(len(set(spare_names)), 'name')} of unused spare flops"
+              + (f", {counted(repeated, 'name')} repeated" if repeated else ""))
 
     # LENGTHS IN THE NETLIST
     try:
-        traced = traced_lengths(args.netlist, expected)
+        traced, reached, every_flop = traced_lengths(args.netlist, expected)
     except (OSError, KeyError, IndexError) as error:
         print(f"FAIL scan: netlist trace: {error}")
         return 2
     print(f"traced {args.netlist}: " + ", ".join(f"{chain}:{length}" for chain, length in sorted(traced.items())))
     differ = [chain for chain in lengths if traced[chain] != lengths[chain]]
+
+    # FLOPS ON NO CHAIN
+    # Full scan: a flop that no chain reaches must be an unused spare of the list
+    cover_faults = flop_cover(reached, every_flop, spare_names)
 
     # MODELS AND FILES
     folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
@@ -192,9 +297,13 @@ def main():
         print(f"FAIL scan: the netlist and the chain report differ on chains {differ}")
     if not passed:
         print(f"FAIL scan: simulation exit {run.returncode}, see {log}")
-    if differ or not passed or bank_fault:
+    for line in cover_faults:
+        print(line)
+    if differ or not passed or bank_fault or cover_faults:
         return 1
     print(f"pass scan: {expected} chains shift their pattern after exactly their length")
+    unused = len(every_flop) - len(reached & set(every_flop))
+    print("pass scan: every flop is on a chain" + (f" but the {unused} unused spares of the list" if unused else ""))
     if banks:
         print(f"pass scan: none of the {len(banks)} banks is enabled or written in shift")
     return 0
