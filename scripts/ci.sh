@@ -129,5 +129,23 @@ step prx1600-frozen signoff run signoff/prx_1600.toml -j "$THREADS" --only froze
 step prx1600-scan-shift make check_scan BUILD="$speed" SCAN_BENCH="$eco1/src/tb/prx_scan_tb.sv"
 step prx1600-equivalence make prx_1600_equivalence
 
+# BASE B
+# Release 1.1's synthesis laid out anew with spare groups and the setup reserve, on this run's 1.0
+# pins and grid, through its routed database; then its floorplan, its frozen footprint, the spare
+# check and its three cases, the patched scan bench with the list of unused spare flops and the
+# list's case, and equivalence with the 1.1 RTL.
+base_b=build/prx_b
+step prx-b-sources signoff run signoff/prx_b.toml -j "$THREADS" --only lock,design,bench --out "$base_b/signoff_sources"
+step prx-b-flow make prx_b
+step prx-b-routed python3 scripts/check_routed.py "$base_b/reports"
+step prx-b-floorplan make prx_b_floorplan
+step prx-b-frozen signoff run signoff/prx_b.toml -j "$THREADS" --only frozen --out "$base_b/signoff_frozen"
+step prx-b-spares make prx_b_spares
+step prx-b-spares-bad-cases make prx_b_spares_bad_cases
+step prx-b-scan-shift make check_scan BUILD="$base_b" SCAN_BENCH="$eco1/src/tb/prx_scan_tb.sv" \
+    SCAN_SPARES="$base_b/reports/spare_flops.txt"
+step prx-b-scan-bad-case make prx_b_scan_bad_case
+step prx-b-equivalence make prx_b_equivalence
+
 echo "$passed passed, $failed failed"
 [ "$unlisted" -eq 0 ]
