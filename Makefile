@@ -515,7 +515,7 @@ BASE_B_MAKE = $(MAKE) --no-print-directory BUILD=$(BASE_B) RTL_DIR=$(ECO1)/src/r
               X_DESIGN="$$(python3 -c 'import json; print(*json.load(open("$(BASE_B_DESIGN)"))["files"])')"
 .PHONY: prx_b_synth prx_b_trial prx_b_place prx_b prx_b_views prx_b_checks prx_b_power prx_b_bumps_check \
         prx_b_floorplan prx_b_equivalence prx_b_spares prx_b_spares_bad_cases prx_b_spare_tracks \
-        prx_b_scan_bad_case signoff_b
+        prx_b_scan_bad_case prx_b_reserve signoff_b
 
 prx_b_synth: eco1_src
 	$(ECO1_MAKE) synth
@@ -577,6 +577,16 @@ prx_b_spares_bad_cases: prx_b
 prx_b_spare_tracks: prx_b
 	python3 scripts/spare_tracks.py $(BASE_B)/6_global_route.guide $(BASE_B)/6_global_route.def \
 	  --out $(BASE_B)/reports/spare_tracks.txt
+
+# Setup reserve by class at SS on the final wires, in func and bist
+prx_b_reserve: prx_b
+	@mkdir -p build/checks/prx_b
+	for mode in func bist; do \
+	  DEF=$(BASE_B)/final.def SPEF=$(BASE_B)/final.spef SDC=constraints/$$mode.sdc OUT=build/checks/prx_b/reserve_$$mode.txt \
+	    SCRIPT=flow/prx_b/reserve.tcl openroad -no_init -exit -threads 4 flow/prx_b/stage.tcl \
+	    > build/checks/prx_b/reserve_$$mode.log 2>&1 || exit 1; \
+	  cat build/checks/prx_b/reserve_$$mode.txt; \
+	done
 
 # The spare list with one unused flop left off, which the scan check must name
 SPARE_LEFT_OFF = spare_57_SDFHx1_1
