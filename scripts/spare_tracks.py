@@ -200,15 +200,15 @@ def main():
             row.append((used, available, wire_tracks(inside, axes[layer], (x0, y0, x1, y1))))
         table.append(row)
 
-    print(f"{'layer':<6}{'tracks':>7}{'nets mean':>11}{'worst':>8}  {'wire mean':>10}{'worst':>8}  worst group by nets")
+    print(f"{'layer':<6}{'tracks':>7}{'nets mean':>11}{'worst':>8}  {'wire mean':>10}{'worst':>8}  worst group by wire")
     for index, layer in enumerate(LAYERS):
         cells = [row[3 + index] for row in table]
         nets = np.array([100.0 * used / available if available else np.nan for used, available, _ in cells])
         wire = np.array([100.0 * length / available if available else np.nan for _, available, length in cells])
-        worst = int(np.nanargmax(nets))
+        worst = int(np.nanargmax(wire))
         number, x, y = table[worst][:3]
         used, available, _ = cells[worst]
-        print(f"{layer:<6}{np.mean([cell[1] for cell in cells]):7.0f}{np.nanmean(nets):10.1f}%{nets[worst]:7.1f}%  "
+        print(f"{layer:<6}{np.mean([cell[1] for cell in cells]):7.0f}{np.nanmean(nets):10.1f}%{np.nanmax(nets):7.1f}%  "
               f"{np.nanmean(wire):9.1f}%{np.nanmax(wire):7.1f}%  group {number} at ({x:.3f}, {y:.3f}) um: "
               f"{used} nets on {available} tracks")
     print("nets: nets with a guide box on the layer in the window over the tracks crossing it (one track a net); "
