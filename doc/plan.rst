@@ -442,3 +442,72 @@ Its constraints (``constraints/prx_1600/``) are the released ones with ``core_pe
 Closure went by the plan's levers in order, judged by the failing ends of each class at placement. SLVT on failing paths and the command result's placement closed every class, so the placement of each lane's stages against the bank pins, a tree with shared leaf branches and an RTL change were not needed (run record 020).
 The loop's registers form cycles, so the tree gives them no useful skew. It is built as in the released flow, with the same skew bound.
 
+
+Base B with spare cells
+-----------------------
+
+Base B is a new base of the 1.4 GHz block (release 1.3). It has release 1.1's function: the RTL with ECO 1's patch, in the netlist that synthesis gives it at 714 ps for ECO 1.
+It is laid out anew in the released outline with 1.0's pin shapes and order, bump map and M8 and M9 grid, as PRX-1600 was, and adds spare cells across the die, so that a later functional fix can be made in the metal layers alone with every cell of the base in its place.
+Every target of the specification holds as for release 1.1, and the clock latency stays within 20 ps of 1.1's (291.6 ps at SS in sign-off's measure).
+
+Spare groups
+~~~~~~~~~~~~
+
+A group is twelve RVT cells and the tie cell that holds their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``INVx2``
+     - 2
+     - inversion, and the chain's parity when a spare flop joins a chain
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a gate in front of an enable or a select
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-way select or a masked term
+   * - ``XOR2x1``
+     - 1
+     - a changed parity or compare bit
+   * - ``BUFx4``
+     - 1
+     - a repeater for a new long connection
+   * - ``SDFHx1``
+     - 2
+     - a new state bit, spliced into a scan chain
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group
+
+Every input of the group's cells, the flops' clock, data, scan input and scan enable too, is on the group's tie net, and every output is open, so a fix cuts one stub and connects one pin.
+The spare flops are the design's own scan flops. A fix that uses one splices it into the nearest chain of its clock in metal: scan enable from the nearest ``test_scan_en`` net, scan input from the link before it, its output to the link after it, with the group's inverter where the chain's parity needs one. The block then stays full scan.
+
+The groups lie on a grid over the standard-cell area, so that every standard cell is within 15 um (Manhattan, centre to centre) of a group.
+A grid of pitch px by py leaves a point at most (px + py) / 2 from a group.
+In a tile the grid has four columns (16.6 um) and eight rows (12.4 um), with rows on the tile edges: the middle of a 31 um lane channel is then 8.3 + 6.2 = 14.5 um from a group.
+The rows on the tile edges run along the bands between the bank rows, where cells lie up to 7.4 um above or below the row, so those rows have five columns a tile (13.3 um).
+Points whose group would overlap a bank's keep-out are dropped. That leaves 200 groups and 2,600 cells, about 2.3% of the placed cells (``flow/prx_b/spares.tcl``).
+
+Each group is two rows of 3.4 um, placed around its point after the second global placement and before the port buffers, repair and detailed placement, which legalizes it with the rest.
+The gates, buffers and tie nets are ``dont_touch``, so that no repair removes a cell without a load or buffers a tie net. The flops are not, since a ``dont_touch`` flop stops the tree builder; they are kept by name and counted at the end.
+Groups join no region, chain, clock tree or fill region, and their names say what they are (``spare_G_KIND_N``, the tie net ``spare_G_tie``).
+
+The project's spare check holds the make-up of each group, the reach over every standard cell, every spare input on its group's tie and every spare output open, on the placed and the final database.
+The scan and floorplan checks take the list of unused spare flops that the finish stage writes (``reports/spare_flops.txt``) and fail on any other flop that is on no chain. The gating figure counts the spare flops as flops without a gate.
+
+Setup reserve
+~~~~~~~~~~~~~
+
+A fix in the metal layers can neither add nor resize a cell, and one spare gate with its detour to a group up to 15 um away costs 35 to 60 ps at SS.
+Base B therefore keeps at least 60 ps of setup slack at SS on every end in ``func`` and ``bist``, a goal of its sign-off.
+It uses PRX-1600's recipe (its settings, the command result's fan-in in the shared region and the SLVT swap counted by class) with two changes: every setup repair aims at +65 ps, and the swap at +70 ps, at placement, after the tree, at global route and on the routed wires.
+Hold buffers stay RVT. The shift mode at 200 MHz has nanoseconds to spare.
+
+Routing room
+~~~~~~~~~~~~
+
+The next change on base B will use M2 to M5 beside a group, so the flow reports the global route's use of those layers within 5 um of each group (``reports/spare_tracks.txt``).
