@@ -343,6 +343,22 @@ power_bad_cases:
 	  --out build/checks/cases/power_config > build/checks/cases/power_config.out 2>&1; status=$$?; \
 	  cat build/checks/cases/power_config.out; [ $$status -eq 2 ] && grep -qF 'give no positive [power] macro_mw' build/checks/cases/power_config.out
 
+# LEAKAGE OF THE ROUTED DESIGN
+# Leakage at SS (0.63 V, 100 C) and TT from the libraries that the build's settings choose: standard
+# cells by threshold flavour, the macros apart (one TT view). A hand-off figure with no target.
+.PHONY: leakage eco1_leakage prx_1600_leakage prx_b_leakage
+leakage:
+	python3 scripts/power_ratio.py leakage --design $(BUILD) --out $(POWER_OUT)/leakage --threads $(POWER_THREADS)
+
+eco1_leakage: eco1
+	$(ECO1_MAKE) leakage
+
+prx_1600_leakage: prx_1600
+	$(SPEED_MAKE) leakage
+
+prx_b_leakage: prx_b
+	$(BASE_B_MAKE) leakage
+
 ci:
 	bash scripts/ci.sh
 

@@ -679,6 +679,308 @@ def run(arguments):
     return report
 
 
+# LEAKAGE
+# Leakage of the routed netlist at the slow corner SS, and at TT beside it, from the libraries
+# that the build's settings choose for each corner (corner_libraries and tree_libraries), as
+# the power run chooses them at TT. No activity is read, and there is no limit to judge.
+#
+# The ASAP7 cells give their leakage per input and output state ("when" conditions) and once
+# without a condition, the mean of the states. OpenSTA weighs the states by the probabilities
+# that it propagates, taking the output pin in a condition as independent of the inputs, so
+# the weights of a cell's states add up to less than one and its figure lies below the mean
+# (about half of it for an inverter). The figures of record are therefore the Liberty's
+# unconditional leakage of each instance's cell, summed; OpenSTA's report_power figures
+# follow them for comparison. The SRAM macro has one view, read at every corner.
+
+LEAKAGE_CORNERS = ("SS", "TT")
+FLAVOURS = ("R", "L", "SL")
+POWER_UNITS = {"W": 1.0, "mW": 1e-3, "uW": 1e-6, "nW": 1e-9, "pW": 1e-12, "fW": 1e-15}
+LEAKAGE_AGREEMENT = 1e-4          # relative, OpenSTA's instance sums against its report's groups
+
+
+def liberty_leakage(files, wanted):
+    # Per file, the library's name, conditions and leakage unit; per wanted cell, its
+    # unconditional leakage in watts and the file that it came from (the first that has it)
+    libraries = {}
+    cells = {}
+    for path in files:
+        opener = gzip.open if path.endswith(".gz") else open
+        header = {"path": path}
+        scale = None
+        cell = block = None
+        unconditional = {}
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*library\s*\(\s*\"?([A-Za-z0-9_.]+)\"?\s*\)", line)
+                if match:
+                    header["name"] = match.group(1)
+                    continue
+                match = re.match(r"\s*(nom_voltage|nom_temperature|default_operating_conditions)\s*:\s*\"?([^\";]*)\"?\s*;", line)
+                if match and cell is None:
+                    header[match.group(1)] = match.group(2).strip()
+                    continue
+                match = re.match(r"\s*leakage_power_unit\s*:\s*\"?\s*([0-9.]+)\s*([a-zA-Z]+)\"?\s*;", line)
+                if match:
+                    if match.group(2) not in POWER_UNITS:
+                        raise PowerError(f"{path}: unknown leakage_power_unit {match.group(1)}{match.group(2)}")
+                    scale = float(match.group(1)) * POWER_UNITS[match.group(2)]
+                    continue
+                match = re.match(r"\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1) if match.group(1) in wanted and match.group(1) not in cells else None
+                    block = None
+                    if cell:
+                        unconditional[cell] = {"groups": [], "cell": None}
+                    continue
+                if cell is None:
+                    continue
+                match = re.match(r"\s*cell_leakage_power\s*:\s*([-0-9.eE+]+)\s*;", line)
+                if match:
+                    unconditional[cell]["cell"] = float(match.group(1))
+                    continue
+                if re.match(r"\s*leakage_power\s*\(\s*\)\s*\{", line):
+                    block = {}
+                    continue
+                if block is not None:
+                    match = re.match(r"\s*(value|when)\s*:\s*\"?([^\";]*)\"?\s*;", line)
+                    if match:
+                        block[match.group(1)] = match.group(2)
+                    if "}" in line:
+                        if "value" not in block:
+                            raise PowerError(f"{path}: a leakage_power group of {cell} has no value")
+                        if "when" not in block:
+                            unconditional[cell]["groups"].append(float(block["value"]))
+                        block = None
+        missing = [k for k in ("name", "nom_voltage", "nom_temperature") if k not in header]
+        if missing or scale is None:
+            raise PowerError(f"{path} states no {', '.join(missing + ([] if scale else ['leakage_power_unit']))}")
+        libraries[path] = header
+        for name, found in unconditional.items():
+            # The unconditional groups, one a supply pin, else the cell's own attribute
+            if found["groups"]:
+                value = sum(found["groups"])
+            elif found["cell"] is not None:
+                value = found["cell"]
+            else:
+                raise PowerError(f"cell {name} of {path} gives no unconditional leakage")
+            cells[name] = {"watts": value * scale, "library": path}
+    return libraries, cells
+
+
+def read_leakage_report(path):
+    if not os.path.isfile(path):
+        raise PowerError(f"no power report {path}")
+    groups = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 6 and fields[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+                try:
+                    groups[fields[0]] = float(fields[3])
+                except ValueError:
+                    raise PowerError(f"unreadable power line in {path}: {line.strip()}")
+    missing = [g for g in ("Sequential", "Combinational", "Clock", "Macro", "Total") if g not in groups]
+    if missing:
+        raise PowerError(f"power report {path} lacks {', '.join(missing)}")
+    return groups
+
+
+def read_leakage_cells(path):
+    if not os.path.isfile(path):
+        raise PowerError(f"no leakage list {path}")
+    cells = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^(\w+) (\d+) ([-0-9.eE+]+)$", line.strip())
+            if not match:
+                raise PowerError(f"unreadable leakage line in {path}: {line.strip()}")
+            cells[match.group(1)] = {"count": int(match.group(2)), "opensta": float(match.group(3))}
+    if not cells:
+        raise PowerError(f"{path} lists no cells")
+    return cells
+
+
+def flavour(name):
+    match = re.match(r"^[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL)$", name)
+    if not match:
+        raise PowerError(f"cell {name} is neither a standard cell of a known threshold flavour nor {MACRO}")
+    return match.group(1)
+
+
+def leakage_corner(corner, design, build, out_dir):
+    report = os.path.join(out_dir, f"{corner}.power.rpt")
+    listing = os.path.join(out_dir, f"{corner}.cells.txt")
+    log = os.path.join(out_dir, f"{corner}.openroad.log")
+    for path in (report, listing):
+        if os.path.exists(path):
+            os.remove(path)
+    env = dict(os.environ, POWER_NETLIST=design["netlist"], POWER_SPEF=design["spef"], POWER_CORNER=corner,
+               POWER_REPORT=report, POWER_CELLS=listing, POWER_SETTINGS=" ".join(build["settings"]),
+               FLOW_HOME=flow_home(), SDC=build["sdc"])
+    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1",
+               os.path.join(ROOT, "scripts/power_leakage.tcl")]
+    try:
+        seconds = run_logged(command, log, 3600, env=env)
+    except PowerError:
+        with open(log) as handle:
+            unmodelled = [line.split(" ", 1)[1].strip() for line in handle if line.startswith("POWER_UNMODELLED")]
+        if unmodelled:
+            raise PowerError(f"{corner}: {unmodelled[0]} (see {log})")
+        raise
+    with open(log) as handle:
+        files = re.findall(r"^POWER_LIBERTY (\S+)$", handle.read(), re.M)
+    if not files:
+        raise PowerError(f"{corner}: the run names no Liberty file (see {log})")
+
+    # Every standard-cell library is of the corner, and all state the same conditions
+    for path in files:
+        if not os.path.isfile(path):
+            raise PowerError(f"{corner}: Liberty file {path} not found")
+        base = os.path.basename(path)
+        if base.startswith("asap7sc7p5t_") and f"_{corner}_" not in base:
+            raise PowerError(f"{corner}: the settings chose {base}, a library of another corner")
+        if not base.startswith("asap7sc7p5t_") and not base.startswith(MACRO + "."):
+            raise PowerError(f"{corner}: the settings chose {base}, neither a standard-cell library nor {MACRO}'s")
+    groups = read_leakage_report(report)
+    cells = read_leakage_cells(listing)
+    libraries, models = liberty_leakage(files, set(cells))
+    absent = sorted(set(cells) - set(models))
+    if absent:
+        raise PowerError(f"{corner}: {len(absent)} cell types have no leakage in the libraries read: {' '.join(absent[:6])}")
+    standard = {path: header for path, header in libraries.items()
+                if os.path.basename(path).startswith("asap7sc7p5t_")}
+    conditions = {(h["nom_voltage"], h["nom_temperature"], h.get("default_operating_conditions", "?"))
+                  for h in standard.values()}
+    if len(conditions) != 1:
+        raise PowerError(f"{corner}: the standard-cell libraries state different conditions: {sorted(conditions)}")
+    macro_library = [h for path, h in libraries.items() if os.path.basename(path).startswith(MACRO + ".")]
+
+    result = {"seconds": seconds, "groups": groups, "files": files, "conditions": conditions.pop(),
+              "macro_conditions": ((macro_library[0]["nom_voltage"], macro_library[0]["nom_temperature"],
+                                    macro_library[0].get("default_operating_conditions", "?"))
+                                   if macro_library else None),
+              "count": {f: 0 for f in FLAVOURS}, "liberty": {f: 0.0 for f in FLAVOURS},
+              "opensta": {f: 0.0 for f in FLAVOURS}, "macros": 0, "macro_liberty": 0.0, "macro_opensta": 0.0,
+              "types": {}}
+    for name, cell in cells.items():
+        liberty = cell["count"] * models[name]["watts"]
+        if name == MACRO:
+            result["macros"] += cell["count"]
+            result["macro_liberty"] += liberty
+            result["macro_opensta"] += cell["opensta"]
+            continue
+        kind = flavour(name)
+        result["count"][kind] += cell["count"]
+        result["liberty"][kind] += liberty
+        result["opensta"][kind] += cell["opensta"]
+        result["types"][name] = (cell["count"], liberty, cell["opensta"])
+
+    # OpenSTA's instance sums are its report's groups. Its Total row is left aside: at TT it
+    # lies 3e-7 W off the sum of its own rows, rounding.
+    summed = sum(result["opensta"].values())
+    grouped = groups["Sequential"] + groups["Combinational"] + groups["Clock"] + groups.get("Pad", 0.0)
+    if abs(summed - grouped) > LEAKAGE_AGREEMENT * max(abs(grouped), 1e-12):
+        raise PowerError(f"{corner}: OpenSTA's standard-cell leakage adds up to {summed:.6e} W by instance, "
+                         f"to {grouped:.6e} W in its report's groups (see {report})")
+    if abs(result["macro_opensta"] - groups["Macro"]) > LEAKAGE_AGREEMENT * max(abs(groups["Macro"]), 1e-12):
+        raise PowerError(f"{corner}: OpenSTA's {MACRO} leakage is {result['macro_opensta']:.6e} W, its report's "
+                         f"macro group {groups['Macro']:.6e} W (see {report})")
+    return result
+
+
+def write_leakage_report(path, context, build, results, counts):
+    ss, tt = results["SS"], results["TT"]
+    lines = [f"design {context['design']}", f"commit {context['commit']}"]
+    lines += settings_lines(build)
+    for corner in LEAKAGE_CORNERS:
+        voltage, temperature, condition = results[corner]["conditions"]
+        lines.append(f"corner {corner}: {len(results[corner]['files'])} Liberty files, the standard cells' state "
+                     f"{voltage} V, {temperature} C ({condition})")
+    for corner in LEAKAGE_CORNERS:
+        macro = results[corner]["macro_conditions"]
+        if macro:
+            lines.append(f"{MACRO} at {corner}: its one view, {macro[0]} V, {macro[1]} C ({macro[2]})")
+    lines.append(f"{MACRO} has one Liberty view, read at every corner: its leakage at SS is its TT figure, "
+                 f"not modelled at SS")
+    lines.append(f"cells by threshold voltage: RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']} "
+                 f"(fill, decap and taps aside: no Liberty, no leakage); {ss['macros']} {MACRO}")
+    lines.append("figures: the Liberty's unconditional leakage of each instance's cell (the mean of its states), "
+                 "summed; OpenSTA's report_power leakage beside them")
+    lines.append("")
+    lines.append(f"{'flavour':<10}{'cells':>8}{'SS mW':>11}{'TT mW':>11}{'SS/TT':>8}"
+                 f"{'OpenSTA SS':>13}{'OpenSTA TT':>13}")
+    for kind in FLAVOURS:
+        lines.append(f"{kind:<10}{ss['count'][kind]:>8}{ss['liberty'][kind] * 1e3:>11.4f}"
+                     f"{tt['liberty'][kind] * 1e3:>11.4f}"
+                     f"{ss['liberty'][kind] / tt['liberty'][kind] if tt['liberty'][kind] else 0:>8.2f}"
+                     f"{ss['opensta'][kind] * 1e3:>13.4f}{tt['opensta'][kind] * 1e3:>13.4f}")
+    totals = {c: sum(results[c]["liberty"].values()) for c in LEAKAGE_CORNERS}
+    opensta = {c: sum(results[c]["opensta"].values()) for c in LEAKAGE_CORNERS}
+    lines.append(f"{'cells':<10}{sum(ss['count'].values()):>8}{totals['SS'] * 1e3:>11.4f}{totals['TT'] * 1e3:>11.4f}"
+                 f"{totals['SS'] / totals['TT']:>8.2f}{opensta['SS'] * 1e3:>13.4f}{opensta['TT'] * 1e3:>13.4f}")
+    lines.append(f"{'macros':<10}{ss['macros']:>8}{ss['macro_liberty'] * 1e3:>11.4f}{tt['macro_liberty'] * 1e3:>11.4f}"
+                 f"{ss['macro_liberty'] / tt['macro_liberty'] if tt['macro_liberty'] else 0:>8.2f}"
+                 f"{ss['macro_opensta'] * 1e3:>13.4f}{tt['macro_opensta'] * 1e3:>13.4f}")
+    lines.append("")
+    for corner in LEAKAGE_CORNERS:
+        groups = results[corner]["groups"]
+        lines.append(f"OpenSTA {corner} leakage by group: sequential {groups['Sequential'] * 1e3:.4f} mW, "
+                     f"combinational {groups['Combinational'] * 1e3:.4f} mW, clock {groups['Clock'] * 1e3:.4f} mW, "
+                     f"macro {groups['Macro'] * 1e3:.4f} mW")
+    lines.append("")
+    top = sorted(ss["types"].items(), key=lambda item: -item[1][1])[:10]
+    lines.append(f"largest SS leakage by cell type: " + ", ".join(f"{name} {count} x {watts * 1e3:.4f} mW"
+                                                                   for name, (count, watts, _) in top))
+    lines.append("")
+    for corner in LEAKAGE_CORNERS:
+        result = results[corner]
+        lines.append(f"leakage {corner} cells {totals[corner] * 1e3:.6f} mW")
+        for kind in FLAVOURS:
+            lines.append(f"leakage {corner} {kind} {result['liberty'][kind] * 1e3:.6f} mW")
+        lines.append(f"leakage {corner} macros {result['macro_liberty'] * 1e3:.6f} mW")
+        lines.append(f"opensta {corner} cells {opensta[corner] * 1e3:.6f} mW")
+        for kind in FLAVOURS:
+            lines.append(f"opensta {corner} {kind} {result['opensta'][kind] * 1e3:.6f} mW")
+        lines.append(f"opensta {corner} macros {result['macro_opensta'] * 1e3:.6f} mW")
+    for corner in LEAKAGE_CORNERS:
+        lines.append(f"seconds {corner} {results[corner]['seconds']:.0f}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def leakage(arguments):
+    start = time.time()
+    design_dir = arguments.design
+    build = build_settings(design_dir, arguments.config)
+    print("\n".join(settings_lines(build)))
+    design = {"netlist": os.path.abspath(os.path.join(design_dir, "final.v")),
+              "spef": os.path.abspath(os.path.join(design_dir, "final.spef"))}
+    for path in design.values():
+        if not os.path.isfile(path):
+            raise PowerError(f"missing {path}")
+    out_dir = os.path.abspath(arguments.out or os.path.join(
+        "build/power", os.path.basename(os.path.normpath(design_dir)), "leakage"))
+    os.makedirs(out_dir, exist_ok=True)
+    counts = threshold_counts(design["netlist"])
+
+    workers = max(1, min(arguments.threads, len(LEAKAGE_CORNERS)))
+    with concurrent.futures.ThreadPoolExecutor(workers) as pool:
+        results = dict(zip(LEAKAGE_CORNERS, pool.map(lambda c: leakage_corner(c, design, build, out_dir),
+                                                      LEAKAGE_CORNERS)))
+    for corner in LEAKAGE_CORNERS:
+        if results[corner]["count"] != counts:
+            raise PowerError(f"{corner}: the run counts cells by flavour {results[corner]['count']}, "
+                             f"{design['netlist']} {counts}")
+        print(f"{corner}: openroad {results[corner]['seconds']:.0f} s")
+
+    report = os.path.join(out_dir, "leakage.rpt")
+    write_leakage_report(report, design_context(design_dir, "-"), build, results, counts)
+    with open(report) as handle:
+        print(handle.read(), end="")
+    print(f"leakage measured in {time.time() - start:.0f} s")
+    return report
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -690,8 +992,23 @@ def main():
     run_parser.add_argument("--threads", type=int, default=4)
     check_parser = commands.add_parser("check")
     check_parser.add_argument("report")
+    leakage_parser = commands.add_parser("leakage", help="leakage at SS and TT, no limit to judge")
+    leakage_parser.add_argument("--design", default="build/prx")
+    leakage_parser.add_argument("--config", help="sign-off configuration, signoff/NAME.toml of the build by default")
+    leakage_parser.add_argument("--out", help="build/power/NAME/leakage by default")
+    leakage_parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
+    if arguments.command == "leakage":
+        try:
+            leakage(arguments)
+        except PowerError as error:
+            print(f"ERROR {error}")
+            return 2
+        except (OSError, ValueError, KeyError) as error:
+            print(f"ERROR {type(error).__name__}: {error}")
+            return 2
+        return 0
     try:
         report = run(arguments) if arguments.command == "run" else arguments.report
         if not os.path.isfile(report):
