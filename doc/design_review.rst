@@ -7,6 +7,7 @@ Bench runs are named as the sign-off bench check names them (``test=NAME``).
 R1 to R13 are the findings of the first round. R14 to R19 were found later, and R19 is our own.
 E1 to E5 are the findings of the review of ECO 1 (no bank enable in scan shift), which read the ECO's plan against the requirements and the released sources.
 S1 to S7 are the findings of the review of the 1.6 GHz speed grade (PRX-1600, release 1.1 with the core clock at 625 ps), which read its plan against the requirements, the sign-off limits and the released sources. S3, S4 and S6 concern the testbench and were closed before the speed grade's layout was started. The others are covered by runs of that layout (run records 020 to 022).
+B1 to B4 are the findings of the review of base B (release 1.1's function laid out anew with spare cells and a 60 ps setup reserve), which read its plan against the requirements, the plan and the released records. They are covered by runs of base B's layout (run records 023 and 024).
 
 Serious findings break a requirement for admitted traffic or a sign-off bar. Minor ones cost margin or hold only in a rare case.
 
@@ -174,3 +175,23 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - minor
      - The ceiling is twice the measured 106,000 placed cells, as for every level, and the header says so.
      - ``signoff validate`` passes on the locked limits and the configuration, and ``size`` passes in the recorded whole run (run record 021) and in the release run, with 96,549 of the 212,000 cells planned (run record 022)
+   * - B1
+     - A spare flop without scan that a fix turns into a state bit lies on no chain, so the tester can neither load nor observe it, against full scan, and a metal-only change cannot swap it for a scan flop later. The scan check would also fail the base on spare flops that are on no chain and reach no clock port.
+     - serious
+     - The spare flops are ``SDFHx1`` with clock, data, scan input and scan enable on the group's tie. A fix that uses one splices it into the nearest chain of its clock in metal, with the group's inverter where the chain's parity needs one. The finish stage lists the unused spare flops, and the scan and floorplan checks take that list.
+     - ``make check_scan`` on base B (CI step ``prx-b-scan-shift``): 18 chains shift after exactly their length, ``every flop is on a chain but the 400 unused spares of the list``; with one spare flop left off the list it fails, ``FAIL scan: 1 flop on no chain and not in the spare list (1 named as spares): spare_57_SDFHx1_1`` (CI step ``prx-b-scan-bad-case``, run record 023)
+   * - B2
+     - Release 1.1 has +15.4 ps on its worst end, and 2,345 loop ends and 160 TAG ends have under 89 ps at 714 ps. One spare ``NAND2x1`` at SS costs 34 to 53 ps before the detour to a group up to 15 um away, and a metal-only fix can neither add nor resize a cell.
+     - serious
+     - Base B signs off with at least 60 ps of setup slack at SS in ``func`` and ``bist``, a goal on ``setup_slack_ns``, reached by PRX-1600's SLVT swap and repairs aimed beyond +60 ps from placement on.
+     - the goal passes at SETUP_FIGURE in the recorded whole run and the release run (run record 024); 1,750 ends under +60 ps at the trial's placement, none from the tree on; 554 ends under +100 ps on the final wires by class (worst +76.7 ps in the loop); SLVT 5.8% (4,723 swapped, 1,713 in the tree) under the 28% cap (run record 023)
+   * - B3
+     - On a grid of pitch px by py the farthest point is (px + py) / 2 from a group, so a 15 um reach covers at most 225 um2, and 37,020 um2 of standard-cell area needs about 154 groups, with two columns in each 31 um channel, not 120.
+     - minor
+     - About 160 groups, 2,100 cells and 320 spare flops, with gating about 95.3% and the cells ceiling at twice about 108,000.
+     - ``make prx_b_spares`` (CI step ``prx-b-spares``): the grid needs five columns a tile along the bands between bank rows, so it has 200 groups, 2,600 cells and 400 spare flops, with a worst reach of 14.92 um on the final database; gating 95.0%; the check fails without spares, with one input on a signal net and with one channel group removed (20.36 um), CI step ``prx-b-spares-bad-cases`` (run record 023)
+   * - B4
+     - CI took 2,994 s for 41 steps at release 1.2, and a third full layout with its checks adds about as much again as PRX-1600's 761 s.
+     - minor
+     - Base B reuses the patched RTL's synthesis at 714 ps that CI already runs, and a local CI run on a quiet machine stays under 90 minutes.
+     - CI_FIGURE

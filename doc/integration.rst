@@ -12,6 +12,9 @@ For the tester, a scan shift no longer reads or writes the banks, so the context
 Release 1.2 adds the speed grade PRX-1600: the block of release 1.1 with the core clock at 625 ps (1.6 GHz), laid out anew in the same outline with 1.0's pins, pin order and M8/M9 supply mesh, so that it takes the released block's place in the chip.
 Its views come from ``make prx_1600_views`` into ``build/prx_1600/views/``, with the same files and checks as below; its section near the end gives what differs.
 
+Release 1.3 is base B: the block of release 1.1 at 1.4 GHz, laid out anew in the same outline with 1.0's pins, pin order and M8/M9 supply mesh, with 200 groups of spare cells across the die and at least 60 ps of setup slack on every end, so that the next functional change can be made in the metal layers alone.
+Its views come from ``make prx_b_views`` into ``build/prx_b/views/``, with the spare map ``prx_spares.txt`` beside them; its section at the end gives what differs and how a change uses a spare group.
+
 Views
 -----
 
@@ -317,3 +320,98 @@ Its models' clock tree delays are 7 to 15 ps longer than those of release 1.1, s
 SLVT cells are 2.3% of the placed cells (858 on failing data paths and 1,734 in the clock tree), against 1.6% in release 1.1 (clock tree only). The power figures above are at TT; leakage at SS was not measured for either release.
 Line traffic at 625 ps carries 7 words in every 9 cycles (39.82 Gb/s), the whole number nearest the line rate, so the full and partial figures are at line rate as at 1.4 GHz.
 The estimates above hold as well: the SRAM's typical-only view and the specification's bank figures.
+
+Base B
+------
+
+Base B (release 1.3) has the ports, pins, pin order, outline, bump map and M8, V8 and M9 layers of release 1.0, which sign-off's ``frozen`` check holds to 1.0's ``final.def``, and release 1.1's function and constraints (``clk`` at 714 ps).
+Its cells, placement and clock trees are its own, so the chip takes the netlist, SPEF and timing models of ``build/prx_b/views/``.
+The figures below come from the recorded whole run of the work tree at 8bd76b0 and the project's checks and power runs on the same layout (run records 023 and 024).
+
+.. list-table:: Base B against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - base B
+   * - core clock insertion at SS with the late derate, skew (``make checks``)
+     - 322.4 ps, 22.0 ps
+     - 333.9 ps, 33.4 ps
+   * - APB clock insertion, skew
+     - 112.2 ps, 4.6 ps
+     - 103.6 ps, 7.5 ps
+   * - sign-off's ``clock_latency_ns``
+     - 0.2916 ns
+     - 0.2963 ns, 4.7 ps above release 1.1
+   * - ``clk`` tree delay in the models, early / late, SS / TT / FF
+     - 263 / 298, 209 / 235, 178 / 202 ps
+     - 266 / 306, 209 / 241, 177 / 207 ps
+   * - ``apb_pclk`` tree delay in the models, SS / TT / FF
+     - 83 / 94, 64 / 72, 53 / 61 ps
+     - 71 / 85, 55 / 65, 47 / 55 ps
+   * - minimum period of ``clk`` in the models, SS / TT / FF
+     - 706 / 566 / 491 ps
+     - 638 / 519 / 455 ps
+   * - standard-cell power at TT, ``test=full`` / ``test=partial`` / ``test=idle``
+     - 70.6 / 21.3 / 4.8 mW
+     - 72.1 / 21.6 / 4.7 mW
+   * - SRAM power counted from the enables, same runs
+     - 57.1 / 16.7 / 3.2 mW
+     - 57.2 / 16.7 / 3.2 mW
+   * - ``test=workload`` power in sign-off, static drop VDD / VSS
+     - 205.2 mW, 1.59% / 1.46%
+     - 206.8 mW, 1.49% / 1.40%
+   * - SLVT cells (swapped on data paths, clock tree)
+     - 1.6% (0, 1,724)
+     - 5.8% (4,723, 1,713)
+
+The minimum period in the SS model is 638 ps against the 714 ps clock: the setup reserve.
+The power figures are at TT with the bench's activity, and the SRAM's typical-only view and the specification's bank figures make them estimates, as for release 1.1.
+
+Leakage at SS
+~~~~~~~~~~~~~
+
+Leakage has no target, but it grows with the SLVT cells that closure adds, so it is given here for the three layouts that stand.
+``make eco1_leakage``, ``make prx_1600_leakage`` and ``make prx_b_leakage`` read each routed netlist with the libraries that its settings choose, at SS (the kit's 0.63 V, 100 C libraries) and at TT (0.7 V, 25 C), and sum each cell's leakage from its Liberty.
+
+.. list-table:: Standard-cell leakage in mW
+   :header-rows: 1
+
+   * - layout
+     - SS, all
+     - SS, RVT / LVT / SLVT
+     - TT, all
+   * - release 1.1
+     - 1.202
+     - 0.158 / 0.533 / 0.511
+     - 0.151
+   * - PRX-1600
+     - 1.493
+     - 0.148 / 0.720 / 0.625
+     - 0.188
+   * - base B
+     - 1.679
+     - 0.160 / 0.541 / 0.978
+     - 0.228
+
+The figure for each cell is the Liberty's leakage without a condition, which in these libraries is the mean over the cell's states, so it takes every state as equally likely.
+OpenSTA's own ``report_power`` weighs the states by the probabilities that it propagates, which here add up to less than one, and gives figures 25 to 30% lower (0.905, 1.104 and 1.245 mW at SS). The script writes both.
+The 16 SRAMs add 2.062 mW from their one typical view at every corner, so their leakage at SS is not known.
+The SLVT cells, 1.6% of release 1.1 and 5.8% of base B, give 43% and 58% of the standard-cell leakage at SS.
+
+Spare groups
+~~~~~~~~~~~~
+
+``prx_spares.txt`` lists each group with its centre in microns from the block's origin, its tile and its cells.
+A group is two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one ``XOR2x1``, one ``BUFx4`` and two ``SDFHx1``, all RVT, named ``spare_G_KIND_N``, with every input on the group's ``TIELOx1`` (net ``spare_G_tie``) and every output open.
+Every standard cell lies within 15 um (Manhattan, centre to centre) of a group: 14.92 um at worst.
+
+A change in the metal layers uses a group as follows:
+
+- Cut the pin's stub from ``spare_G_tie`` and connect the pin to its new net. Pins that the change does not use stay on the tie.
+- A spare flop becomes a state bit of its clock: its clock pin goes to a leaf net of that clock near the group, its data pin to the new logic, and it joins the nearest chain of its clock. Its scan enable goes to the nearest ``test_scan_en`` net, its scan input to the link before it (the ``QN`` of the flop before, net ``NAME_scan_q``), and its ``QN`` to the scan input of the flop after it.
+- ``SDFHx1`` has only ``QN``, so every link inverts. Where the spliced flop changes the chain's parity of inversions seen by the tester, the group's ``INVx2`` goes after it. ``reports/scan_chains.txt`` then gains one flop on that chain, and the spare leaves ``reports/spare_flops.txt``.
+- A used spare flop that joins no chain fails the project's scan check, which allows only the listed unused spares off the chains.
+
+The global route's use of M2 to M5 within 5 um of each group is in ``build/prx_b/reports/spare_tracks.txt`` (``make prx_b_spare_tracks``). On average 31% of M2's and 41% of M3's track length beside a group is taken. The most crowded are group 98 in lane 2's channel beside its west bank's pin column (M3 103%, M5 87%) and group 16 in the shared tile (M2 75%, M4 92%), where a change should take its wires on a less crowded layer or use a neighbouring group.
+

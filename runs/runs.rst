@@ -231,3 +231,21 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0, and 0 sign-off DRC markers
      - 67%
+   * - 023 base B trial and closure at 714 ps with spare groups
+     - 119993e with ``eco/rtl.patch``
+     - trial placement with the released recipe and the spare groups (-109.9 ps, 1,750 ends under +60 ps), then PRX-1600's recipe aimed at +70 ps to GDS
+     - +75.8 ps
+     - 0
+     - +7.7 ps
+     - none
+     - 0
+     - 67%
+   * - 024 base B, recorded whole sign-off and release run
+     - 119993e with ``eco/rtl.patch``
+     - sign-off of the layout of 023, then every stage to GDS and sign-off (``--release``) from a clean clone
+     - +75.8 ps (sign-off +81.3 ps)
+     - 0
+     - +7.7 ps (sign-off +7.6 ps)
+     - none
+     - 0, and 0 sign-off DRC markers
+     - 67%

@@ -49,6 +49,31 @@ prx_1600,setup_slack_ns,0.014927
 prx_1600,synth_cells,97188
 prx_1600,timed_endpoints,132805
 prx_1600,wire_length_um,1.01227e+06
+prx_b,bench_bist_cycles,2422
+prx_b,bench_cycles,8898
+prx_b,bench_full_end_ns,4316.13
+prx_b,bench_full_start_ns,2888.13
+prx_b,bench_idle_end_ns,2367.62
+prx_b,bench_idle_start_ns,582.624
+prx_b,bench_lane_gbps,44.82
+prx_b,bench_latency_cycles,7
+prx_b,bench_partial_end_ns,2371.91
+prx_b,bench_partial_start_ns,943.908
+prx_b,bench_workload_end_ns,3295.82
+prx_b,bench_workload_start_ns,2012.05
+prx_b,cell_area_um2,17138.9
+prx_b,core_area_um2,59492
+prx_b,die_area_um2,61660.6
+prx_b,excepted_endpoints,1222
+prx_b,exceptions,15
+prx_b,hold_slack_ns,0.007575
+prx_b,max_delays_ns,9.714
+prx_b,period_ns,0.714
+prx_b,power_mw,206.793
+prx_b,setup_slack_ns,0.081328
+prx_b,synth_cells,95132
+prx_b,timed_endpoints,132801
+prx_b,wire_length_um,999729
 prx_eco1,bench_bist_cycles,2422
 prx_eco1,bench_cycles,8898
 prx_eco1,bench_full_end_ns,4315.4
