@@ -184,7 +184,7 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - Release 1.1 has +15.4 ps on its worst end, and 2,345 loop ends and 160 TAG ends have under 89 ps at 714 ps. One spare ``NAND2x1`` at SS costs 34 to 53 ps before the detour to a group up to 15 um away, and a metal-only fix can neither add nor resize a cell.
      - serious
      - Base B signs off with at least 60 ps of setup slack at SS in ``func`` and ``bist``, a goal on ``setup_slack_ns``, reached by PRX-1600's SLVT swap and repairs aimed beyond +60 ps from placement on.
-     - the goal passes at SETUP_FIGURE in the recorded whole run and the release run (run record 024); 1,750 ends under +60 ps at the trial's placement, none from the tree on; 554 ends under +100 ps on the final wires by class (worst +76.7 ps in the loop); SLVT 5.8% (4,723 swapped, 1,713 in the tree) under the 28% cap (run record 023)
+     - the goal passes at +81.3 ps (func and bist at SS) in the recorded whole run (run record 024); 1,750 ends under +60 ps at the trial's placement, none from the tree on; 554 ends under +100 ps on the final wires by class (worst +76.7 ps in the loop); SLVT 5.8% (4,723 swapped, 1,713 in the tree) under the 28% cap (run record 023)
    * - B3
      - On a grid of pitch px by py the farthest point is (px + py) / 2 from a group, so a 15 um reach covers at most 225 um2, and 37,020 um2 of standard-cell area needs about 154 groups, with two columns in each 31 um channel, not 120.
      - minor
@@ -194,4 +194,4 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - CI took 2,994 s for 41 steps at release 1.2, and a third full layout with its checks adds about as much again as PRX-1600's 761 s.
      - minor
      - Base B reuses the patched RTL's synthesis at 714 ps that CI already runs, and a local CI run on a quiet machine stays under 90 minutes.
-     - CI_FIGURE
+     - the local CI run of run record 024

@@ -317,7 +317,7 @@ The figures below come from the release run of commit 3bb2777 (run record 022); 
 
 The chip balances the demapper and the packet buffer to the released clock latency, and PRX-1600's is within the 20 ps that the speed grade allows (a goal of its sign-off).
 Its models' clock tree delays are 7 to 15 ps longer than those of release 1.1, so a top that balances to the models sees the difference.
-SLVT cells are 2.3% of the placed cells (858 on failing data paths and 1,734 in the clock tree), against 1.6% in release 1.1 (clock tree only). The power figures above are at TT; leakage at SS was not measured for either release.
+SLVT cells are 2.3% of the placed cells (858 on failing data paths and 1,734 in the clock tree), against 1.6% in release 1.1 (clock tree only). The power figures above are at TT, and leakage at SS is given in the section on base B.
 Line traffic at 625 ps carries 7 words in every 9 cycles (39.82 Gb/s), the whole number nearest the line rate, so the full and partial figures are at line rate as at 1.4 GHz.
 The estimates above hold as well: the SRAM's typical-only view and the specification's bank figures.
 
@@ -408,7 +408,7 @@ Every standard cell lies within 15 um (Manhattan, centre to centre) of a group: 
 
 A change in the metal layers uses a group as follows:
 
-- Cut the pin's stub from ``spare_G_tie`` and connect the pin to its new net. Pins that the change does not use stay on the tie.
+- Cut the pin's stub from ``spare_G_tie`` and connect the pin to its new net. Pins that the change does not use stay on the tie. The tie nets run mostly on M2 and join the group's two rows on M3, with a few segments on M4, so the stub to cut may be on any of those layers.
 - A spare flop becomes a state bit of its clock: its clock pin goes to a leaf net of that clock near the group, its data pin to the new logic, and it joins the nearest chain of its clock. Its scan enable goes to the nearest ``test_scan_en`` net, its scan input to the link before it (the ``QN`` of the flop before, net ``NAME_scan_q``), and its ``QN`` to the scan input of the flop after it.
 - ``SDFHx1`` has only ``QN``, so every link inverts. Where the spliced flop changes the chain's parity of inversions seen by the tester, the group's ``INVx2`` goes after it. ``reports/scan_chains.txt`` then gains one flop on that chain, and the spare leaves ``reports/spare_flops.txt``.
 - A used spare flop that joins no chain fails the project's scan check, which allows only the listed unused spares off the chains.

@@ -155,4 +155,6 @@ Checks on the layout
 
 With one spare flop left off the list the scan check fails: ``FAIL scan: 1 flop on no chain and not in the spare list (1 named as spares): spare_57_SDFHx1_1`` (``make prx_b_scan_bad_case``).
 
-Not checked here: the reach is a straight distance that ignores a bank in between, and the make-up, reach and tile grid are typed into the spare check from the settings rather than read from them. The spare check does not look at the layers of the tie wires, which the router chose.
+Missed: the ties are not wired on M1 and M2 alone. Each group takes two rows, signal routing starts at M2 (horizontal), and the router joins the rows on M3. Read from the final DEF, the 200 tie nets have 965 um of wire on M2, 373 um on M3, 68 um on M4 and 0.4 um on M5, and every one of them uses M3. A change that takes a spare pin off its tie may therefore have to cut an M3 or M4 segment as well as an M2 stub. Groups in one row, with the tie nets held to M2 by the router, would meet it; that changes the layout and was not tried on this base.
+
+Not checked here: the reach is a straight distance that ignores a bank in between, and the make-up, reach and tile grid are typed into the spare check from the settings rather than read from them. The spare check does not judge the layers of the tie wires.
