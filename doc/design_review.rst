@@ -194,4 +194,4 @@ Serious findings break a requirement for admitted traffic or a sign-off bar. Min
      - CI took 2,994 s for 41 steps at release 1.2, and a third full layout with its checks adds about as much again as PRX-1600's 761 s.
      - minor
      - Base B reuses the patched RTL's synthesis at 714 ps that CI already runs, and a local CI run on a quiet machine stays under 90 minutes.
-     - the local CI run of run record 024
+     - a local CI run of ``.ci/run`` from a clean clone on a quiet machine passed 51 of 51 steps in 3,582 s (60 minutes), base B's ten steps in 662 s, with ``prx-b-flow`` at 437 s on the synthesis that ``eco1-flow`` made (run record 024)

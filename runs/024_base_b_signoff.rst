@@ -204,7 +204,9 @@ Base B's SLVT cells, 5.8% of the cells, give 58% of its leakage at SS, against 4
 Local CI
 --------
 
-A local CI run of this record's commit on a quiet machine follows the release run; its time is added here when it ends.
+``.ci/run`` on a clean clone of efd8fcc (the documents of this release on 264433a) with an empty HOME, at CI's four threads, on an otherwise quiet machine, passed 51 of 51 steps in 3,582 s (59 min 42 s), under the 90 minutes allowed.
+Base B's ten steps took 662 s (``prx-b-sources`` 28, ``prx-b-flow`` 437, ``prx-b-routed`` 0, ``prx-b-floorplan`` 10, ``prx-b-frozen`` 131, ``prx-b-spares`` 8, ``prx-b-spares-bad-cases`` 16, ``prx-b-scan-shift`` 4, ``prx-b-scan-bad-case`` 6, ``prx-b-equivalence`` 22). The base reuses ECO 1's synthesis, which ``eco1-flow`` had already made.
+The 4-thread build gave the same ``final.def`` MD5s as the 8-thread builds: ``6a20d4991cc9c565b8dd79824cb28cd0`` (1.0), ``2574e4992836df16124833c18831e000`` (1.1), ``ad1adc5b71d1201c0e7b45fcdff9bdc3`` (PRX-1600) and ``e4f0be7a2714c3d393f045174a0baf2a`` (base B), so the released layouts still rebuild byte for byte.
 
 Not checked
 -----------

@@ -122,7 +122,7 @@ At 714 ps every run gives the released cycle counts and windows, except that the
 | `make signoff_b` | nothing | 1.0, ECO 1's synthesis and base B with its views, checks, spare check and power, then the whole sign-off run of `signoff/prx_b.toml` (`SIGNOFF_ARGS`, `SIGNOFF_JOBS` as for `make signoff`) | `build/prx_b/signoff/` | 48 minutes with 8 jobs (recorded run, record 024) |
 | `make leakage`, `make eco1_leakage`, `make prx_1600_leakage`, `make prx_b_leakage` | the build's routed layout | standard-cell leakage at SS (0.63 V, 100 C) and TT by threshold flavour, the SRAMs apart | `build/power/NAME/leakage/` | about 3 minutes |
 | `make drain`, `make drain_bad_case` | `make eco1_src` (made by it) | the lane gate's drain probe on the 1.1 RTL at `DRAIN_PERIOD` (0.714 by default) against `DRAIN_LIMIT` (12 cycles), and a copy whose gates never close, which must fail | `build/checks/drain_*`, `build/checks/cases/` | seconds |
-| `make ci` | nothing | the test command of CI: sign-off of the sources (lock, design, bench, mutants, coverage), the flow at full size through detailed routing and GDS, the bump map, the hand-off views and their check, the ECO round on a damaged copy, early sign-off of the placed design, crossings and equivalence of the routed netlist, the floorplan, scan, clock, gating, SLVT and reset checks, the bad cases that each project check must fail, ECO 1 on the layout of the same run (its sources, frozen items, routed figures, scan bench on both netlists and equivalence), the bench at 625 ps on the 1.1 RTL, the drain probe, PRX-1600 through its routed database (its sources, floorplan, frozen items, routed figures, scan bench and equivalence), and base B through its routed database (its sources, floorplan, frozen items, routed figures, spare check and its cases, scan bench with the spare list and its case, equivalence) | `build/` | 50 minutes (2,994 s for 41 steps on a quiet machine, record 021; the PRX-1600 steps 761 s of it) |
+| `make ci` | nothing | the test command of CI: sign-off of the sources (lock, design, bench, mutants, coverage), the flow at full size through detailed routing and GDS, the bump map, the hand-off views and their check, the ECO round on a damaged copy, early sign-off of the placed design, crossings and equivalence of the routed netlist, the floorplan, scan, clock, gating, SLVT and reset checks, the bad cases that each project check must fail, ECO 1 on the layout of the same run (its sources, frozen items, routed figures, scan bench on both netlists and equivalence), the bench at 625 ps on the 1.1 RTL, the drain probe, PRX-1600 through its routed database (its sources, floorplan, frozen items, routed figures, scan bench and equivalence), and base B through its routed database (its sources, floorplan, frozen items, routed figures, spare check and its cases, scan bench with the spare list and its case, equivalence) | `build/` | 60 minutes (3,582 s for 51 steps on a quiet machine, record 024; the PRX-1600 steps 690 s and base B's 662 s of it) |
 
 `make` alone builds the GDS. `build/` is created by the first run and takes about 2.5 GB. A stage is rebuilt when the content of its inputs changes, and a run repeats exactly at a fixed `THREADS`.
 `THREADS` defaults to 8 and is one of every stage's inputs, so a command run with another value rebuilds the flow from synthesis: give every command the same value (for example `make gds final THREADS=4`). The figures in this file come from builds at 8 threads.
