@@ -74,7 +74,6 @@ The ``final.def`` files have MD5 ``6a20d4991cc9c565b8dd79824cb28cd0`` (1.0, the 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 65 s
    PASS  size         2 of 2 items passed, 71 s
@@ -112,7 +111,7 @@ The ``final.def`` files have MD5 ``6a20d4991cc9c565b8dd79824cb28cd0`` (1.0, the 
    SIGNOFF PASS prx_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 The report's verdict is PASS with the release flag set, and its record check holds 27 of 27 figures to ``runs/signoff.csv`` within 2%; every figure equals the recorded run's.
-The lock check was not applicable in the clone, which had no locked files beside it; in the work tree it passes (3 of 3 items, recorded run above).
+The lock check was not applicable in the clone, which had no locked files beside it (its N/A line is left out above); in the work tree it passes (3 of 3 items, recorded run above).
 
 Targets against release 1.1
 ---------------------------
