@@ -8,6 +8,7 @@ ECO1 = build/prx_eco1
 SPEED = build/prx_1600
 BASE_B = build/prx_b
 BASE_B_TRIAL = build/prx_b_trial
+ECO2 = build/prx_eco2
 BUILD ?= $(RELEASED)
 RTL_DIR ?= rtl
 RTL ?= $(RTL_DIR)/prx_pkg.sv $(filter-out $(RTL_DIR)/prx_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
@@ -72,6 +73,16 @@ ifeq ($(BUILD),$(BASE_B_TRIAL))
 # The trial places with the released recipe and the spare groups only
 export BASE_B_RECIPE = released
 endif
+else ifeq ($(BUILD),$(ECO2))
+# ECO 2 changes base B's routed database, so its stages read base B's settings as base B does.
+# Its netlist is the synthesis of its own patched RTL, which equivalence compares with.
+FLOW_COMMON += flow/prx_b/settings.tcl flow/prx_1600/settings.tcl flow/prx_b/stage.tcl
+RUN_STAGE = SCRIPT=flow/$(1).tcl $(call LAYOUT,prx_b/stage,$(or $(2),$(1)))
+RUN_CHECK = SCRIPT=$(1) $(call STA_CHECK,flow/prx_b/stage.tcl)
+speed_files = $(if $(filter finish,$(1)),flow/prx_b/after_finish.tcl flow/prx_1600/after_finish.tcl \
+              flow/prx_1600/classes.tcl flow/prx_1600/slvt_swap.tcl)
+PIN_SOURCE =
+STAGE_WRAPPER = flow/prx_b/stage.tcl
 else
 RUN_STAGE = $(call LAYOUT,$(1),$(2))
 RUN_CHECK = $(call STA_CHECK,$(1))
@@ -194,6 +205,15 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
 	cp $(RELEASED)/final.odb $(BUILD)/start.odb
 	cp $(RELEASED)/reports/scan_chains.txt $(BUILD)/reports/
 	$(call LAYOUT,eco1)
+else ifeq ($(BUILD),$(ECO2))
+# The second ECO's routed database is base B's changed in its metal layers (see ECO 2 below)
+$(eval $(call inputs,8_eco,$(BASE_B)/final.odb $(SDC) $(SHIFT_SDC) $(CLOSING) flow/eco2.tcl,THREADS=$(THREADS)))
+
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
+	@mkdir -p $(BUILD)/reports
+	cp $(BASE_B)/final.odb $(BUILD)/start.odb
+	cp $(BASE_B)/reports/scan_chains.txt $(BASE_B)/reports/slvt_cells.txt $(BUILD)/reports/
+	$(call RUN_STAGE,eco2)
 else
 $(eval $(call inputs,8_eco,$(BUILD)/7_route.odb $(BUILD)/reports/slew_7_route.txt $(SDC) $(SHIFT_SDC) $(CLOSING) flow/eco.tcl $(call speed_files,eco),THREADS=$(THREADS)))
 
@@ -616,3 +636,68 @@ prx_b_scan_bad_case: prx_b
 
 signoff_b: prx_b prx_b_views prx_b_checks prx_b_power prx_b_bumps_check prx_b_spares
 	signoff run signoff/prx_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BASE_B)/signoff
+
+# ECO 2
+# Three mends of the control side as a change of base B (release 1.3) in its metal layers. The
+# released RTL, benches and scripts stay as they are. make copies the RTL and the benches into
+# $(ECO2)/src and patches the copies with ECO 1's patches and then its own, synthesizes the
+# patched RTL (the netlist that equivalence compares with), then copies base B's routed database
+# and changes the copy with flow/eco2.tcl, which uses spare cells and wires alone. Fill,
+# extraction, GDS, picture, views and checks are base B's, run on $(ECO2).
+ECO2_PATCHES = $(ECO1_PATCHES) eco/eco2_rtl.patch eco/eco2_tb.patch
+ECO2_DESIGN = eco/prx_eco2.json
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) RTL_DIR=$(ECO2)/src/rtl \
+            SCAN_BENCH=$(ECO2)/src/tb/prx_scan_tb.sv SCAN_SPARES=$(ECO2)/reports/spare_flops.txt \
+            X_DESIGN="$$(python3 -c 'import json; print(*json.load(open("$(ECO2_DESIGN)"))["files"])')"
+.PHONY: eco2 eco2_src eco2_views eco2_checks eco2_power eco2_equivalence eco2_bench_released signoff_eco2
+
+eco2_src: $(ECO2)/src/patched
+
+$(ECO2)/src.inputs: FORCE
+	@mkdir -p $(ECO2)
+	@sha256sum rtl/*.sv tb/prx_scan_tb.sv tb/prx_tb.sv $(ECO2_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2)/src/patched: $(ECO2)/src.inputs
+	rm -rf $(ECO2)/src && mkdir -p $(ECO2)/src/rtl $(ECO2)/src/tb
+	cp rtl/*.sv $(ECO2)/src/rtl/
+	cp tb/prx_scan_tb.sv tb/prx_tb.sv $(ECO2)/src/tb/
+	cd $(ECO2)/src && for file in $(ECO2_PATCHES); do patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$file || exit 1; done
+	touch $@
+
+eco2: eco2_src prx_b
+	$(ECO2_MAKE) synth gds final
+
+eco2_views: eco2
+	$(ECO2_MAKE) views
+	$(ECO2_MAKE) check_views
+
+eco2_checks: eco2
+	$(ECO2_MAKE) checks
+
+eco2_power: eco2
+	$(ECO2_MAKE) power
+
+eco2_equivalence: eco2
+	DESIGN=$(ECO2_DESIGN) SETTINGS=flow/prx_b/settings.tcl bash tools/equivalence.sh $(ECO2)/final.v \
+	  $(ECO2)/synth/stages $(ECO2)/equivalence
+
+# The patched bench's reset and BIST runs on release 1.3's RTL, where each of the three new
+# tests must fail with its own message
+ECO2_CASE = build/checks/cases/eco2_released
+ECO2_RELEASED_RUN = $(SIMULATE_ZERO) prx_tb \
+  $$(python3 -c 'import json; print(*json.load(open("$(ECO1_DESIGN)"))["files"])') \
+  tb/fakeram_256x128.sv tb/icg_model.sv tb/and_model.sv tb/prx_model.sv $(ECO2)/src/tb/prx_tb.sv +period_ns=0.714
+eco2_bench_released: eco1_src eco2_src
+	@rm -rf $(ECO2_CASE) && mkdir -p $(ECO2_CASE)
+	-$(ECO2_RELEASED_RUN) +test=resets > $(ECO2_CASE)/resets.out 2>&1
+	-$(ECO2_RELEASED_RUN) +test=bist '+sram_fault=gen_lane[5].u_lane.u_mem.u_bank_b' > $(ECO2_CASE)/bist.out 2>&1
+	grep -h "^ERROR" $(ECO2_CASE)/resets.out $(ECO2_CASE)/bist.out | head -n 40
+	grep -qx "BENCH FAIL" $(ECO2_CASE)/resets.out
+	grep -qF "CMD_OP just after the rise: RESULT0 77, error 0, expected 1600" $(ECO2_CASE)/resets.out
+	grep -qF "then a write: CMD_TARGET 000, CMD_WDATA 00000000" $(ECO2_CASE)/resets.out
+	grep -qx "BENCH FAIL" $(ECO2_CASE)/bist.out
+	grep -qF "STATUS 10 with bist_done" $(ECO2_CASE)/bist.out
+
+signoff_eco2: eco2 eco2_views eco2_checks eco2_power
+	signoff run signoff/prx_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO2)/signoff

@@ -147,5 +147,20 @@ step prx-b-scan-shift make check_scan BUILD="$base_b" SCAN_BENCH="$eco1/src/tb/p
 step prx-b-scan-bad-case make prx_b_scan_bad_case
 step prx-b-equivalence make prx_b_equivalence
 
+# ECO 2 ON THIS RUN'S BASE B
+# Three mends of the control side in base B's metal layers: the patched bench on ECO 2's RTL, its
+# three new tests failing on release 1.3's RTL, the ECO on this run's base B through its routed
+# database, its frozen base layers, the patched scan bench with the unused spare flops, and
+# equivalence with ECO 2's RTL.
+eco2=build/prx_eco2
+step eco2-sources signoff run signoff/prx_eco2.toml -j "$THREADS" --only lock,design,bench --out "$eco2/signoff_sources"
+step eco2-bench-released make eco2_bench_released
+step eco2-flow make eco2
+step eco2-routed python3 scripts/check_routed.py "$eco2/reports"
+step eco2-frozen signoff run signoff/prx_eco2.toml -j "$THREADS" --only frozen --out "$eco2/signoff_frozen"
+step eco2-scan-shift make check_scan BUILD="$eco2" SCAN_BENCH="$eco2/src/tb/prx_scan_tb.sv" \
+    SCAN_SPARES="$eco2/reports/spare_flops.txt"
+step eco2-equivalence make eco2_equivalence
+
 echo "$passed passed, $failed failed"
 [ "$unlisted" -eq 0 ]
