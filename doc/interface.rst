@@ -164,7 +164,7 @@ Resets
 A reset is seen only if a rising edge of its clock samples it low, so a pulse with no rising edge in it is lost.
 To be seen whatever its phase, a reset must stay low for at least two cycles of its own clock: 1.428 ns for ``rst_n`` (two ``clk`` cycles) and 8 ns for ``apb_presetn`` (two ``apb_pclk`` cycles).
 A shorter pulse may be seen or lost, and the block treats it as one or the other, never as half a reset.
-Once seen, the reset is held inside for at least four cycles after the pin rises, whatever the pulse width.
+A seen reset acts from the edge at which the synchronizer's second stage first shows the pin low, and is held inside for at least four cycles after the pin rises, whatever the pulse width.
 With ``test_mode`` high both resets bypass their synchronizers and act at once, for as long as the pin is low.
 
 Lane stream
@@ -197,7 +197,7 @@ A write applies the bytes that ``apb_pstrb`` enables. An address that is not in 
    * - 0x004
      - ``STATUS``
      - RO
-     - 0 ``busy``, 1 ``core_reset`` (the core is in reset or has not yet confirmed leaving it), 2 ``error`` (the last command had a bad operation, lane or index), 4 ``bist_done``, 5 ``bist_fail``
+     - 0 ``busy``, 1 ``core_reset`` (the core is in reset or has not yet confirmed leaving it), 2 ``error`` (the last command had a bad operation, lane or index), 4 ``bist_done``, 5 ``bist_fail`` (both change in the same cycle as ``BIST_MAP``)
    * - 0x008
      - ``BIST_MAP``
      - RO
@@ -288,7 +288,9 @@ Commands
    * - 4
      - queue overflows (input words or commands whose words were not pushed)
 
-A write of ``CMD_OP`` starts a command and sets ``busy``. It ends with PSLVERR, and starts nothing, when ``busy`` is already set or ``core_reset`` is 1.
+A write of ``CMD_OP`` starts a command and sets ``busy``. It ends with PSLVERR, and starts nothing, when ``busy`` is already set or ``core_reset`` is 1, and also in the APB cycle before ``core_reset`` first reads 1 after a core reset.
+Around a core reset, APB cycles are counted from the first fall of ``apb_pclk`` after the edge of ``rst_n`` (cycle 0) to the setup phase of the transfer. ``core_reset`` reads 1 from cycle 4 after the fall at the latest, and reads 0 again by cycle 7 after the rise, or by cycle 8 after the fall for a pulse that ends first. A ``CMD_OP`` in cycles 0 to 3 after the fall may therefore still be accepted.
+A command that was accepted always ends with ``busy`` cleared and its own result in the result registers. If a core reset comes before its result has reached the APB side, ``busy`` stays set, and the command runs again once the core has left reset, with the result of that run. The reset clears whatever the command did before it.
 An operation above 4, a lane at or above ``LANES``, or an index outside the tables sets ``error`` when the core takes the command, and the command then completes with no effect and a zero result.
 ``busy`` clears when the result is in the result registers. ``CMD_TARGET`` and ``CMD_WDATA`` may be rewritten while ``busy`` is set without effect on the command in flight, which took a copy.
 A path command waits in its lane for a cycle with no word at TAG. At line rate (8 words in 9 cycles) that is at most nine cycles; a lane with a word every cycle delays it until a gap.
@@ -310,7 +312,7 @@ Where requests meet
    * - a command while ``busy``
      - PSLVERR; the command in flight is unchanged
    * - a command while the core is in reset
-     - PSLVERR
+     - PSLVERR from cycle 4 after the fall of ``rst_n`` until ``core_reset`` reads 0; a command in cycles 0 to 3 after the fall may be accepted, and then runs after the reset (see Commands)
    * - ``test_bist_en`` against traffic
      - words are dropped while it is high; path commands wait until it falls; lane commands run
    * - ``test_bist_en`` against a path
@@ -320,10 +322,10 @@ Where requests meet
    * - ``apb_presetn`` in mid-traffic
      - traffic continues unchanged; a command in flight is abandoned and its result dropped; ``busy`` reads 0 afterwards
    * - a reset of either side during a command
-     - the command is neither run again nor invented after the reset
+     - no command is invented. After ``rst_n`` the command ends with its own result, from a run before the reset or after it; after ``apb_presetn`` it is abandoned
    * - an APB access in the first cycle after ``apb_presetn`` rises
      - it waits with ``apb_pready`` low until the APB side is out of reset, then completes
    * - a command in the first cycle after ``rst_n`` rises
-     - PSLVERR while ``core_reset`` is still 1, otherwise accepted
+     - PSLVERR while ``core_reset`` is still 1 (at most until cycle 7 after the rise), otherwise accepted, and it runs with its own result
    * - two output words of one lane in one cycle
      - both are queued, in the order of the specification (the word of the frame in progress first)

@@ -239,15 +239,16 @@ Commands
 Software writes the target (lane and path or index), the write data and then the operation register. The command crosses into the core by a toggle handshake with held data.
 Path commands (configuration write, context read) wait in their lane for an idle slot, a cycle with no input word at TAG, and then flow down the pipeline like a word, so forwarding orders them against the path's traffic. Lane commands (setting write and read, counter read) are carried out by the command unit directly.
 When the command is done the core returns its result by the acknowledge toggle, and the APB side copies it into the result registers and clears ``busy``.
-An operation written while ``busy`` is set, or while the core is in reset, ends with PSLVERR and has no effect. The APB transfer itself never waits for the lane.
+An operation written while ``busy`` is set, or while the APB side knows the core to be in reset, ends with PSLVERR and has no effect. The APB transfer itself never waits for the lane.
+The APB side learns of a core reset only through a synchronizer, a few APB cycles after ``rst_n`` falls, so it may accept a command after the reset has begun, or after a short reset has already ended. Such a command, and any other whose result has not come back, keeps ``busy`` set through the reset and is offered to the core again once the core has left it. An accepted command therefore always ends with its own result.
 
 Resets
 ~~~~~~
 
-``rst_n`` alone clears the core: the pipelines, the output queues, both tables (every path disabled, every live bit at bank A), the lane settings (to their reset values), the counters, the BIST result and the core side of the handshake. It writes no SRAM. The APB registers keep their values, ``busy`` is cleared, and a command in flight is abandoned with no result.
+``rst_n`` alone clears the core: the pipelines, the output queues, both tables (every path disabled, every live bit at bank A), the lane settings (to their reset values), the counters, the BIST result and the core side of the handshake. It writes no SRAM. The APB registers keep their values, and a command in flight runs again after the reset.
 ``apb_presetn`` alone clears the APB registers and the APB side of the handshake. The core keeps running on its current settings. A path command already in its lane pipeline completes there, and its result is dropped.
-A reset of either side, however short, is latched and held on both sides of the handshake until each side has seen, through a synchronizer, that the other is cleared, so no command is invented or replayed.
-Both resets are synchronized into their own domain. ``test_mode`` bypasses the synchronizers.
+A reset of either side, however short, is latched and held on both sides of the handshake until each side has seen, through a synchronizer, that the other is cleared, so no command is invented, and none is taken twice from one request toggle.
+Both resets are synchronized into their own domain. Each acts from the edge at which its synchronizer's second stage first shows the pin low, so no transfer is completed in that cycle and then cleared. ``test_mode`` bypasses the synchronizers.
 
 Memory BIST
 ~~~~~~~~~~~
