@@ -1,0 +1,2 @@
+# ECO 2 changes base B in its metal layers alone, so its cells and libraries are base B's
+source flow/prx_b/settings.tcl
