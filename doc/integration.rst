@@ -13,7 +13,9 @@ Release 1.2 adds the speed grade PRX-1600: the block of release 1.1 with the cor
 Its views come from ``make prx_1600_views`` into ``build/prx_1600/views/``, with the same files and checks as below; its section near the end gives what differs.
 
 Release 1.3 is base B: the block of release 1.1 at 1.4 GHz, laid out anew in the same outline with 1.0's pins, pin order and M8/M9 supply mesh, with 200 groups of spare cells across the die and at least 60 ps of setup slack on every end, so that the next functional change can be made in the metal layers alone.
-Its views come from ``make prx_b_views`` into ``build/prx_b/views/``, with the spare map ``prx_spares.txt`` beside them; its section at the end gives what differs and how a change uses a spare group.
+Its views come from ``make prx_b_views`` into ``build/prx_b/views/``, with the spare map ``prx_spares.txt`` beside them; its section near the end gives what differs and how a change uses a spare group.
+
+Release 1.4 is ECO 2 on base B: three mends of the control side made in base B's metal layers with ten of its spare cells, so every cell of base B stays where it is. Its views come from ``make eco2_views`` into ``build/prx_eco2/views/``; its section at the end gives what changes at the ports and what it spends of base B.
 
 Views
 -----
@@ -414,4 +416,37 @@ A change in the metal layers uses a group as follows:
 - A used spare flop that joins no chain fails the project's scan check, which allows only the listed unused spares off the chains.
 
 The global route's use of M2 to M5 within 5 um of each group is in ``build/prx_b/reports/spare_tracks.txt`` (``make prx_b_spare_tracks``). On average 31% of M2's and 41% of M3's track length beside a group is taken. The most crowded are group 98 in lane 2's channel beside its west bank's pin column (M3 103%, M5 87%) and group 16 in the shared tile (M2 75%, M4 92%), where a change should take its wires on a less crowded layer or use a neighbouring group.
+
+ECO 2
+-----
+
+ECO 2 changes what the APB side and the resets do, as the interface notes give: a ``CMD_OP`` that is accepted always ends with its own result, a core reset that comes before the result makes the command run again after it, the windows of PSLVERR around a core reset are bounded in APB cycles, each reset acts from the edge at which its synchronizer's second stage shows the pin low, and ``STATUS`` reads ``bist_done`` and ``bist_fail`` together with ``BIST_MAP``.
+Software that polls ``busy`` across a core reset no longer sees it clear without a result. Releases 1.0 to 1.3 still behave as before.
+
+The block's cells, places, pins, outline and M8/M9 mesh are base B's (sign-off ``frozen`` with ``base_layers``), so the footprint, the bump map, the clock tree and the power figures of base B hold.
+The change uses ten spare cells, which ``prx_spares.txt`` of base B still lists as free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells used
+     - for
+   * - 1
+     - ``spare_1_XOR2x1_0``
+     - the command offered again
+   * - 2
+     - ``spare_2_NAND2x1_0``, ``spare_2_NAND2x1_1``, ``spare_2_NOR2x1_0``
+     - ``busy`` kept, the command offered again
+   * - 16
+     - ``spare_16_NOR2x1_1``, ``spare_16_INVx2_0``
+     - the command offered again
+   * - 23
+     - ``spare_23_INVx2_1``, ``spare_23_NOR2x1_1``
+     - the APB reset's early term
+   * - 24
+     - ``spare_24_INVx2_0``, ``spare_24_NOR2x1_0``
+     - the core reset's early term
+
+No spare flop is used. The core's reset now starts from the synchronizer's second stage, so its paths to the lane reset copies have +23.8 ps of setup slack at SS in sign-off (+12.2 ps on the flow's extraction), where base B had +81.3 ps. A later change in the metal layers should not load the core reset's tree.
 

@@ -289,8 +289,8 @@ Commands
      - queue overflows (input words or commands whose words were not pushed)
 
 A write of ``CMD_OP`` starts a command and sets ``busy``. It ends with PSLVERR, and starts nothing, when ``busy`` is already set or ``core_reset`` is 1, and also in the APB cycle before ``core_reset`` first reads 1 after a core reset.
-Around a core reset, APB cycles are counted from the first fall of ``apb_pclk`` after the edge of ``rst_n`` (cycle 0) to the setup phase of the transfer. ``core_reset`` reads 1 from cycle 4 after the fall at the latest, and reads 0 again by cycle 7 after the rise, or by cycle 8 after the fall for a pulse that ends first. A ``CMD_OP`` in cycles 0 to 3 after the fall may therefore still be accepted.
-A command that was accepted always ends with ``busy`` cleared and its own result in the result registers. If a core reset comes before its result has reached the APB side, ``busy`` stays set, and the command runs again once the core has left reset, with the result of that run. The reset clears whatever the command did before it.
+Around a core reset, APB cycles are counted from the first fall of ``apb_pclk`` after the edge of ``rst_n`` (cycle 0) to the setup phase of the transfer. ``core_reset`` reads 1 from cycle 4 after the fall at the latest, and reads 0 again by cycle 7 after the rise or by cycle 8 after the fall, whichever comes later. A ``CMD_OP`` in cycles 0 to 3 after the fall may therefore still be accepted.
+A command that was accepted always ends with ``busy`` cleared and its own result in the result registers. If a core reset comes before its result has reached the APB side, ``busy`` stays set, and the command runs again once the core has left reset, with the result of that run, so a core reset abandons no command. The reset clears whatever the command did before it. An APB reset abandons the command in flight (see Where requests meet).
 An operation above 4, a lane at or above ``LANES``, or an index outside the tables sets ``error`` when the core takes the command, and the command then completes with no effect and a zero result.
 ``busy`` clears when the result is in the result registers. ``CMD_TARGET`` and ``CMD_WDATA`` may be rewritten while ``busy`` is set without effect on the command in flight, which took a copy.
 A path command waits in its lane for a cycle with no word at TAG. At line rate (8 words in 9 cycles) that is at most nine cycles; a lane with a word every cycle delays it until a gap.

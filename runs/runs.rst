@@ -249,3 +249,21 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0, and 0 sign-off DRC markers
      - 67%
+   * - 025 ECO 2 on base B in the metal layers
+     - 119993e with ``eco/rtl.patch`` and ``eco/eco2_rtl.patch``
+     - ten spare gates connected on base B's routed layout, one tap of the core reset's chain moved, routed again (ten runs of the stage to reach it)
+     - +12.2 ps
+     - 0
+     - +7.7 ps
+     - none
+     - 0
+     - 67%
+   * - 026 ECO 2, recorded whole sign-off and release run
+     - 119993e with ``eco/rtl.patch`` and ``eco/eco2_rtl.patch``
+     - sign-off of the layout of 025, then every stage to GDS and sign-off (``--release``) from a clean clone
+     - +12.2 ps (sign-off +23.8 ps)
+     - 0
+     - +7.7 ps (sign-off +7.6 ps)
+     - none
+     - 0, and 0 sign-off DRC markers
+     - 67%

@@ -153,8 +153,8 @@ step prx-b-equivalence make prx_b_equivalence
 # database, its frozen base layers, the patched scan bench with the unused spare flops, and
 # equivalence with ECO 2's RTL.
 eco2=build/prx_eco2
-step eco2-sources signoff run signoff/prx_eco2.toml -j "$THREADS" --only lock,design,bench --out "$eco2/signoff_sources"
 step eco2-bench-released make eco2_bench_released
+step eco2-sources signoff run signoff/prx_eco2.toml -j "$THREADS" --only lock,design,bench --out "$eco2/signoff_sources"
 step eco2-flow make eco2
 step eco2-routed python3 scripts/check_routed.py "$eco2/reports"
 step eco2-frozen signoff run signoff/prx_eco2.toml -j "$THREADS" --only frozen --out "$eco2/signoff_frozen"
