@@ -166,12 +166,13 @@ To be seen whatever its phase, a reset must stay low for at least two cycles of 
 A shorter pulse may be seen or lost, and the block treats it as one or the other, never as half a reset.
 A seen reset acts from the edge at which the synchronizer's second stage first shows the pin low, and is held inside for at least four cycles after the pin rises, whatever the pulse width.
 With ``test_mode`` high both resets bypass their synchronizers and act at once, for as long as the pin is low.
+After ``apb_presetn``, the APB side leaves reset only once the core side has confirmed it, so while ``clk`` is stopped every APB transfer waits with ``apb_pready`` low.
 
 Lane stream
 -----------
 
 The demapper may offer a word on every cycle, on any path, in any order, including one path on consecutive cycles. The lane never stalls.
-A word is dropped, with no output and no SRAM access, when its path is disabled, when the lane is disabled, while the core is in reset, and while ``test_bist_en`` is high.
+A word is dropped, with no output and no SRAM access, when its path is disabled, when the lane is disabled, while the core is in reset, and around a pulse of ``test_bist_en`` (see Where requests meet).
 
 Output words of one path leave in their order. Words of different paths on one lane leave in the order that their input words arrived.
 For admitted traffic (at most w + 3 output words in every window of w cycles, per lane) no word is lost and each word leaves at most 10 cycles after the input word that supplied its last byte or its closing flag. Beyond that bound the rules of the specification's section on the output queue apply.
@@ -181,7 +182,7 @@ APB registers
 
 The completer registers the APB inputs first, so every transfer has exactly one wait state. ``apb_pready`` is low in the first cycle of the access phase and high in the second, and ``apb_prdata`` and ``apb_pslverr`` are registered and valid with it.
 While the APB side is in reset, or still leaving it, ``apb_pready`` is low, so a transfer that starts then waits until the reset has ended and then completes normally.
-A write applies the bytes that ``apb_pstrb`` enables. An address that is not in the table reads zero and ends with PSLVERR. Writes to read-only registers are ignored without error.
+A write applies the bytes that ``apb_pstrb`` enables. An address that is not in the table reads zero and ends with PSLVERR. Bits outside a register's fields read as zero, and ``CMD_OP`` reads as zero without PSLVERR. A lane setting keeps only the bits of its field. Writes to read-only registers are ignored without error.
 
 .. list-table::
    :header-rows: 1
@@ -197,11 +198,11 @@ A write applies the bytes that ``apb_pstrb`` enables. An address that is not in 
    * - 0x004
      - ``STATUS``
      - RO
-     - 0 ``busy``, 1 ``core_reset`` (the core is in reset or has not yet confirmed leaving it), 2 ``error`` (the last command had a bad operation, lane or index), 4 ``bist_done``, 5 ``bist_fail`` (both change in the same cycle as ``BIST_MAP``)
+     - 0 ``busy``, 1 ``core_reset`` (the core is in reset or has not yet confirmed leaving it), 2 ``error`` (the last command had a bad operation, lane or index), 4 ``bist_done``, 5 ``bist_fail`` (they follow ``test_bist_done`` and ``test_bist_fail`` through a synchronizer, so they read 0 once ``test_bist_en`` has fallen; they change in the same cycle as ``BIST_MAP``)
    * - 0x008
      - ``BIST_MAP``
      - RO
-     - bit ``2l`` lane ``l`` bank A, bit ``2l+1`` bank B failed; valid while ``bist_done`` is 1 and kept until the next BIST or core reset
+     - bit ``2l`` lane ``l`` bank A, bit ``2l+1`` bank B failed; keeps the map until the next BIST ends or a core or APB reset
    * - 0x010
      - ``CMD_TARGET``
      - RW
@@ -213,7 +214,7 @@ A write applies the bytes that ``apb_pstrb`` enables. An address that is not in 
    * - 0x018
      - ``CMD_OP``
      - WO
-     - 2:0 operation; the write starts the command
+     - 2:0 operation; the write starts the command. A write that leaves byte 0 out of ``apb_pstrb`` starts nothing
    * - 0x020 to 0x02C
      - ``RESULT0`` to ``RESULT3``
      - RO
@@ -292,7 +293,7 @@ A write of ``CMD_OP`` starts a command and sets ``busy``. It ends with PSLVERR, 
 Around a core reset, APB cycles are counted from the first fall of ``apb_pclk`` after the edge of ``rst_n`` (cycle 0) to the setup phase of the transfer. ``core_reset`` reads 1 from cycle 4 after the fall at the latest, and reads 0 again by cycle 7 after the rise or by cycle 8 after the fall, whichever comes later. A ``CMD_OP`` in cycles 0 to 3 after the fall may therefore still be accepted.
 A command that was accepted always ends with ``busy`` cleared and its own result in the result registers. If a core reset comes before its result has reached the APB side, ``busy`` stays set, and the command runs again once the core has left reset, with the result of that run, so a core reset abandons no command. The reset clears whatever the command did before it. An APB reset abandons the command in flight (see Where requests meet).
 An operation above 4, a lane at or above ``LANES``, or an index outside the tables sets ``error`` when the core takes the command, and the command then completes with no effect and a zero result.
-``busy`` clears when the result is in the result registers. ``CMD_TARGET`` and ``CMD_WDATA`` may be rewritten while ``busy`` is set without effect on the command in flight, which took a copy.
+``busy`` clears when the result is in the result registers. A command without a result leaves ``RESULT0`` to ``RESULT3`` at zero. ``CMD_TARGET`` and ``CMD_WDATA`` may be rewritten while ``busy`` is set without effect on the command in flight, which took a copy.
 A path command waits in its lane for a cycle with no word at TAG. At line rate (8 words in 9 cycles) that is at most nine cycles; a lane with a word every cycle delays it until a gap.
 
 Where requests meet
@@ -314,9 +315,9 @@ Where requests meet
    * - a command while the core is in reset
      - PSLVERR from cycle 4 after the fall of ``rst_n`` until ``core_reset`` reads 0; a command in cycles 0 to 3 after the fall may be accepted, and then runs after the reset (see Commands)
    * - ``test_bist_en`` against traffic
-     - words are dropped while it is high; path commands wait until it falls; lane commands run
+     - words are dropped from the cycle after ``test_bist_en`` is first sampled high to the cycle after it is first sampled low; path commands wait for as long; lane commands run
    * - ``test_bist_en`` against a path
-     - both tables are cleared when BIST starts; every path must be configured again
+     - BIST starts once ``test_bist_en`` has been high for nine cycles, and then clears both tables, so every path must be configured again. A shorter pulse only drops words
    * - ``rst_n`` in mid-traffic
      - words in flight and queued are lost; the output stops; no SRAM is written; after reset every path is disabled, so words in the first cycle after reset are dropped
    * - ``apb_presetn`` in mid-traffic

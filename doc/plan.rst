@@ -95,7 +95,7 @@ The length of a frame is its count of data bytes after destuffing, FCS included,
 Each lane has a minimum length and four maximum lengths, and each path selects one maximum by its configuration (``max_select``).
 
 - A frame that closes with a length below the minimum is delivered as usual, with the length-violation status on its last word.
-- The maximum is checked at word granularity. When the bytes that an input word adds to a frame take its length above the maximum, the frame ends at that word: those bytes are discarded, the end word carries the bytes already held and the length-violation status, and the path hunts for the next flag. When no byte is held and no word of the frame has been sent, no word is sent at all, since the packet buffer has seen nothing of that frame. A flag later in the same word ends the hunt there.
+- The maximum is checked at word granularity. The maximum in force at each word applies, so a frame whose length is already above a lowered maximum ends at its next word as if that word had taken it over. When the bytes that an input word adds to a frame take its length above the maximum, the frame ends at that word: those bytes are discarded, the end word carries the bytes already held and the length-violation status, and the path hunts for the next flag. When no byte is held and no word of the frame has been sent, no word is sent at all, since the packet buffer has seen nothing of that frame. A flag later in the same word ends the hunt there.
 
 A maximum of 16383 never ends a frame, since the length saturates.
 
@@ -119,6 +119,7 @@ Configuration commands
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A path is configured by an indirect command (see the interface notes). A configuration write sets the path's configuration and enable, clears the history, and puts the path in hunt with the CRC register at its start value and the length at zero.
+While a path hunts, its CRC register, length, partial word and count, escape and start pending are free. The flag that ends the hunt sets them.
 If the path was enabled and a word with ``pkt_sop`` has been sent for its frame in progress, the write first ends that frame with a zero-byte end word with abort status, so that the packet buffer never sees a frame without an end. That end word is counted as an abort.
 A context read returns the context as it finds it. If the path owes an abort (see Output queue), the read pushes that end word and clears the bit, as any command does, but the returned context still shows the bit set.
 
@@ -225,6 +226,7 @@ Traffic beyond the bound overflows. EX compares the words that an input word or 
 - if a word with ``pkt_sop`` had been sent for the frame in progress, the path's abort-owed bit is set. The path's next word or command pushes a zero-byte end word with abort status for it (counted as an abort) before anything else, or keeps the bit set if that push overflows too.
 
 A path with an abort owed that is disabled by a configuration write before its next word has its owed end word pushed by that write.
+The abort-owed bit of a disabled path is left from before a reset or BIST, so no command pushes it.
 
 Latency is counted from the input word that supplies a word's last byte, or its closing flag, to the cycle that word is on the ``pkt_`` ports.
 
@@ -255,7 +257,7 @@ Memory BIST
 
 Each lane tile has a March C- engine that tests both banks at the core clock, all lanes at once, while ``test_bist_en`` is held high.
 The sequence on each bank is: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0. When it ends ``test_bist_done`` rises, and ``test_bist_fail`` is high if any read of any bank missed. Both stay until ``test_bist_en`` falls. The fail map (one bit per macro) is readable over APB.
-BIST clears both tables when it starts, so every path must be configured again after BIST. Words arriving while ``test_bist_en`` is high are dropped; path commands wait until it falls.
+Words are dropped from the cycle after ``test_bist_en`` is first sampled high to the cycle after it is first sampled low, and path commands wait for as long. BIST starts once ``test_bist_en`` has been high for nine cycles, and then clears both tables, so every path must be configured again. A shorter pulse only drops words.
 
 Clocks, gating and test
 -----------------------
@@ -289,7 +291,7 @@ Functional, capture and BIST behaviour are unchanged, since ``test_scan_en`` is 
      - ``test_mode`` = 0, ``test_scan_en`` = 0, ``test_bist_en`` = 0
    * - ``shift``
      - both at 5.0 ns
-     - ``test_mode`` = 1, ``test_scan_en`` = 1
+     - ``test_mode`` = 1, ``test_scan_en`` = 1, ``test_bist_en`` = 0
    * - ``bist``
      - ``clk`` 0.714 ns
      - ``test_mode`` = 0, ``test_scan_en`` = 0, ``test_bist_en`` = 1
