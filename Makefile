@@ -9,6 +9,7 @@ SPEED = build/prx_1600
 BASE_B = build/prx_b
 BASE_B_TRIAL = build/prx_b_trial
 ECO2 = build/prx_eco2
+ECO3 = build/prx_eco3
 BUILD ?= $(RELEASED)
 RTL_DIR ?= rtl
 RTL ?= $(RTL_DIR)/prx_pkg.sv $(filter-out $(RTL_DIR)/prx_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
@@ -73,9 +74,10 @@ ifeq ($(BUILD),$(BASE_B_TRIAL))
 # The trial places with the released recipe and the spare groups only
 export BASE_B_RECIPE = released
 endif
-else ifeq ($(BUILD),$(ECO2))
-# ECO 2 changes base B's routed database, so its stages read base B's settings as base B does.
-# Its netlist is the synthesis of its own patched RTL, which equivalence compares with.
+else ifneq ($(filter $(BUILD),$(ECO2) $(ECO3)),)
+# ECO 2 changes base B's routed database and ECO 3 ECO 2's, so their stages read base B's
+# settings as base B does. Each netlist is the synthesis of its own patched RTL, which
+# equivalence compares with.
 FLOW_COMMON += flow/prx_b/settings.tcl flow/prx_1600/settings.tcl flow/prx_b/stage.tcl
 RUN_STAGE = SCRIPT=flow/$(1).tcl $(call LAYOUT,prx_b/stage,$(or $(2),$(1)))
 RUN_CHECK = SCRIPT=$(1) $(call STA_CHECK,flow/prx_b/stage.tcl)
@@ -214,6 +216,15 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
 	cp $(BASE_B)/final.odb $(BUILD)/start.odb
 	cp $(BASE_B)/reports/scan_chains.txt $(BASE_B)/reports/slvt_cells.txt $(BUILD)/reports/
 	$(call RUN_STAGE,eco2)
+else ifeq ($(BUILD),$(ECO3))
+# The third ECO's routed database is ECO 2's changed in its metal layers (see ECO 3 below)
+$(eval $(call inputs,8_eco,$(ECO2)/final.odb $(SDC) $(SHIFT_SDC) $(CLOSING) flow/eco3.tcl,THREADS=$(THREADS)))
+
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.inputs
+	@mkdir -p $(BUILD)/reports
+	cp $(ECO2)/final.odb $(BUILD)/start.odb
+	cp $(ECO2)/reports/scan_chains.txt $(ECO2)/reports/slvt_cells.txt $(BUILD)/reports/
+	$(call RUN_STAGE,eco3)
 else
 $(eval $(call inputs,8_eco,$(BUILD)/7_route.odb $(BUILD)/reports/slew_7_route.txt $(SDC) $(SHIFT_SDC) $(CLOSING) flow/eco.tcl $(call speed_files,eco),THREADS=$(THREADS)))
 
@@ -701,3 +712,68 @@ eco2_bench_released: eco1_src eco2_src
 
 signoff_eco2: eco2 eco2_views eco2_checks eco2_power
 	signoff run signoff/prx_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO2)/signoff
+
+# ECO 3
+# A mend of the TAG stage as a change of ECO 2 (release 1.4) in its metal layers. make copies the
+# RTL and the benches into $(ECO3)/src and patches the copies with ECO 2's patches and then its
+# own, synthesizes the patched RTL (the netlist that equivalence compares with), then copies ECO
+# 2's routed database and changes the copy with flow/eco3.tcl, which moves one pin a lane. Fill,
+# extraction, GDS, picture, views and checks are base B's, run on $(ECO3).
+ECO3_PATCHES = $(ECO2_PATCHES) eco/eco3_rtl.patch eco/eco3_tb.patch
+ECO3_DESIGN = eco/prx_eco3.json
+ECO3_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO3) RTL_DIR=$(ECO3)/src/rtl \
+            SCAN_BENCH=$(ECO3)/src/tb/prx_scan_tb.sv SCAN_SPARES=$(ECO3)/reports/spare_flops.txt \
+            X_DESIGN="$$(python3 -c 'import json; print(*json.load(open("$(ECO3_DESIGN)"))["files"])')"
+.PHONY: eco3 eco3_src eco3_views eco3_checks eco3_power eco3_equivalence eco3_bench_released signoff_eco3
+
+eco3_src: $(ECO3)/src/patched
+
+$(ECO3)/src.inputs: FORCE
+	@mkdir -p $(ECO3)
+	@sha256sum rtl/*.sv tb/prx_scan_tb.sv tb/prx_tb.sv $(ECO3_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3)/src/patched: $(ECO3)/src.inputs
+	rm -rf $(ECO3)/src && mkdir -p $(ECO3)/src/rtl $(ECO3)/src/tb
+	cp rtl/*.sv $(ECO3)/src/rtl/
+	cp tb/prx_scan_tb.sv tb/prx_tb.sv $(ECO3)/src/tb/
+	cd $(ECO3)/src && for file in $(ECO3_PATCHES); do patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$file || exit 1; done
+	touch $@
+
+eco3: eco3_src eco2
+	$(ECO3_MAKE) synth gds final
+
+eco3_views: eco3
+	$(ECO3_MAKE) views
+	$(ECO3_MAKE) check_views
+
+eco3_checks: eco3
+	$(ECO3_MAKE) checks
+
+eco3_power: eco3
+	$(ECO3_MAKE) power
+
+eco3_equivalence: eco3
+	DESIGN=$(ECO3_DESIGN) SETTINGS=flow/prx_b/settings.tcl bash tools/equivalence.sh $(ECO3)/final.v \
+	  $(ECO3)/synth/stages $(ECO3)/equivalence
+
+# The patched bench's bist run on release 1.4's RTL, where each kind of case of the new test must
+# fail with its own message. The error limit is raised so that the run reaches every case.
+ECO3_CASE = build/checks/cases/eco3_released
+ECO3_RELEASED_RUN = $(SIMULATE_ZERO) prx_tb \
+  $$(python3 -c 'import json; print(*json.load(open("$(ECO2_DESIGN)"))["files"])') \
+  tb/fakeram_256x128.sv tb/icg_model.sv tb/and_model.sv tb/prx_model.sv $(ECO3)/src/tb/prx_tb.sv +period_ns=0.714
+eco3_bench_released: eco2_src eco3_src
+	@rm -rf $(ECO3_CASE) && mkdir -p $(ECO3_CASE)
+	-$(ECO3_RELEASED_RUN) +test=bist '+sram_fault=gen_lane[5].u_lane.u_mem.u_bank_b' +max_errors=100000 \
+	  > $(ECO3_CASE)/bist.out 2>&1
+	grep -h "^ERROR.*BIST pulse" $(ECO3_CASE)/bist.out | head -n 40
+	grep -qx "BENCH FAIL" $(ECO3_CASE)/bist.out
+	grep -qF "BIST pulse at word + 2, lane 0 path 5: 0 words out, expected 2" $(ECO3_CASE)/bist.out
+	grep -qF "BIST pulse length 1 start 2, lane 1 path 51 context" $(ECO3_CASE)/bist.out
+	grep -qF "BIST pulse length 2 start 1 after a configuration write, lane 1 path 111 context" $(ECO3_CASE)/bist.out
+	grep -qF "BIST pulse length 1 start 2 after a context read, lane 6 path 237 context" $(ECO3_CASE)/bist.out
+	grep -q "^BIST pulses: 1 fixed case, 56 word cases, 4 configuration writes, 3 context reads" $(ECO3_CASE)/bist.out
+
+signoff_eco3: eco3 eco3_views eco3_checks eco3_power
+	signoff run signoff/prx_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO3)/signoff
