@@ -162,5 +162,19 @@ step eco2-scan-shift make check_scan BUILD="$eco2" SCAN_BENCH="$eco2/src/tb/prx_
     SCAN_SPARES="$eco2/reports/spare_flops.txt"
 step eco2-equivalence make eco2_equivalence
 
+# ECO 3 ON THIS RUN'S ECO 2
+# The TAG mend in ECO 2's metal layers: the patched bench on ECO 3's RTL, its new test failing on
+# release 1.4's RTL, the ECO on this run's ECO 2 through its routed database, its frozen base
+# layers, the patched scan bench with the unused spare flops, and equivalence with ECO 3's RTL.
+eco3=build/prx_eco3
+step eco3-bench-released make eco3_bench_released
+step eco3-sources signoff run signoff/prx_eco3.toml -j "$THREADS" --only lock,design,bench --out "$eco3/signoff_sources"
+step eco3-flow make eco3
+step eco3-routed python3 scripts/check_routed.py "$eco3/reports"
+step eco3-frozen signoff run signoff/prx_eco3.toml -j "$THREADS" --only frozen --out "$eco3/signoff_frozen"
+step eco3-scan-shift make check_scan BUILD="$eco3" SCAN_BENCH="$eco3/src/tb/prx_scan_tb.sv" \
+    SCAN_SPARES="$eco3/reports/spare_flops.txt"
+step eco3-equivalence make eco3_equivalence
+
 echo "$passed passed, $failed failed"
 [ "$unlisted" -eq 0 ]
