@@ -124,3 +124,28 @@ prx_eco2,setup_slack_ns,0.023761
 prx_eco2,synth_cells,94673
 prx_eco2,timed_endpoints,132801
 prx_eco2,wire_length_um,999864
+prx_eco3,bench_bist_cycles,2422
+prx_eco3,bench_cycles,8898
+prx_eco3,bench_full_end_ns,4316.13
+prx_eco3,bench_full_start_ns,2888.13
+prx_eco3,bench_idle_end_ns,2367.62
+prx_eco3,bench_idle_start_ns,582.624
+prx_eco3,bench_lane_gbps,44.82
+prx_eco3,bench_latency_cycles,7
+prx_eco3,bench_partial_end_ns,2371.91
+prx_eco3,bench_partial_start_ns,943.908
+prx_eco3,bench_workload_end_ns,3295.82
+prx_eco3,bench_workload_start_ns,2012.05
+prx_eco3,cell_area_um2,17138.9
+prx_eco3,core_area_um2,59492
+prx_eco3,die_area_um2,61660.6
+prx_eco3,excepted_endpoints,1222
+prx_eco3,exceptions,15
+prx_eco3,hold_slack_ns,0.007575
+prx_eco3,max_delays_ns,9.714
+prx_eco3,period_ns,0.714
+prx_eco3,power_mw,206.794
+prx_eco3,setup_slack_ns,0.023764
+prx_eco3,synth_cells,94801
+prx_eco3,timed_endpoints,132801
+prx_eco3,wire_length_um,999862
