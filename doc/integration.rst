@@ -15,7 +15,9 @@ Its views come from ``make prx_1600_views`` into ``build/prx_1600/views/``, with
 Release 1.3 is base B: the block of release 1.1 at 1.4 GHz, laid out anew in the same outline with 1.0's pins, pin order and M8/M9 supply mesh, with 200 groups of spare cells across the die and at least 60 ps of setup slack on every end, so that the next functional change can be made in the metal layers alone.
 Its views come from ``make prx_b_views`` into ``build/prx_b/views/``, with the spare map ``prx_spares.txt`` beside them; its section near the end gives what differs and how a change uses a spare group.
 
-Release 1.4 is ECO 2 on base B: three mends of the control side made in base B's metal layers with ten of its spare cells, so every cell of base B stays where it is. Its views come from ``make eco2_views`` into ``build/prx_eco2/views/``; its section at the end gives what changes at the ports and what it spends of base B.
+Release 1.4 is ECO 2 on base B: three mends of the control side made in base B's metal layers with ten of its spare cells, so every cell of base B stays where it is. Its views come from ``make eco2_views`` into ``build/prx_eco2/views/``; its section near the end gives what changes at the ports and what it spends of base B.
+
+Release 1.5 is ECO 3 on ECO 2: a mend of the TAG stage made by moving one pin in each lane in ECO 2's wires, so every cell of ECO 2 stays where it is. Its views come from ``make eco3_views`` into ``build/prx_eco3/views/``; its section at the end gives what changes.
 
 Views
 -----
@@ -449,4 +451,12 @@ The change uses ten spare cells, which ``prx_spares.txt`` of base B still lists 
      - the core reset's early term
 
 No spare flop is used. The core's reset now starts from the synchronizer's second stage, so its paths to the lane reset copies have +23.8 ps of setup slack at SS in sign-off (+12.2 ps on the flow's extraction), where base B had +81.3 ps. A later change in the metal layers should not load the core reset's tree.
+
+ECO 3
+-----
+
+ECO 3 changes what a short pulse of ``test_bist_en`` does to the paths. A word or command that TAG has taken before the pulse now keeps its context update, so the path's next word after the window is processed with it, as the specification gives. Releases 1.0 to 1.4 lost that update when the pulse came while it was still in the pipeline, and the path then ran on the context from before that word or command.
+The tester sees no change, since a pulse long enough to start BIST clears both tables anyway.
+
+The block's cells, places, pins, outline and M8/M9 mesh are ECO 2's (sign-off ``frozen`` with ``base_layers``), so the footprint, the bump map, the clock tree and the power figures of ECO 2 hold. The change uses no spare cell: in each lane one input of the write gate moves to the TAG reset copy's net beside it, so the spare map and the core reset's margin are as ECO 2 leaves them.
 

@@ -267,3 +267,21 @@ Each run that decided something has a record of its own in this folder. Setup is
      - none
      - 0, and 0 sign-off DRC markers
      - 67%
+   * - 027 ECO 3 on ECO 2 in the wires
+     - 119993e with ``eco/rtl.patch``, ``eco/eco2_rtl.patch`` and ``eco/eco3_rtl.patch``
+     - one input of the write gate moved to the no-reset net in each lane of ECO 2's routed layout, routed again
+     - +12.2 ps
+     - 0
+     - +7.7 ps
+     - none
+     - 0
+     - 67%
+   * - 028 ECO 3, recorded whole sign-off and release run
+     - 119993e with ``eco/rtl.patch``, ``eco/eco2_rtl.patch`` and ``eco/eco3_rtl.patch``
+     - sign-off of the layout of 027, then every stage to GDS and sign-off (``--release``) from a clean clone
+     - +12.2 ps (sign-off +23.8 ps)
+     - 0
+     - +7.7 ps (sign-off +7.6 ps)
+     - none
+     - 0, and 0 sign-off DRC markers
+     - 67%
