@@ -317,7 +317,7 @@ Where requests meet
    * - ``test_bist_en`` against traffic
      - words are dropped from the cycle after ``test_bist_en`` is first sampled high to the cycle after it is first sampled low; path commands wait for as long; lane commands run
    * - ``test_bist_en`` against a path
-     - BIST starts on a lane once ``test_bist_en`` has been high for nine cycles, or ten if the lane's clock had stopped, and then clears both tables of that lane, so every path must be configured again. A shorter pulse only drops words
+     - BIST starts on a lane once ``test_bist_en`` has been high for ten cycles, and then clears both tables of that lane, so every path must be configured again. Whether a pulse of nine cycles starts it is free, and a shorter pulse only drops words
    * - ``rst_n`` in mid-traffic
      - words in flight and queued are lost; the output stops; no SRAM is written; after reset every path is disabled, so words in the first cycle after reset are dropped
    * - ``apb_presetn`` in mid-traffic

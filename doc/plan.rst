@@ -257,7 +257,7 @@ Memory BIST
 
 Each lane tile has a March C- engine that tests both banks at the core clock, all lanes at once, while ``test_bist_en`` is held high.
 The sequence on each bank is: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0. When it ends ``test_bist_done`` rises, and ``test_bist_fail`` is high if any read of any bank missed. Both stay until ``test_bist_en`` falls. The fail map (one bit per macro) is readable over APB.
-Words are dropped from the cycle after ``test_bist_en`` is first sampled high to the cycle after it is first sampled low, and path commands wait for as long. BIST starts on a lane once ``test_bist_en`` has been high for nine cycles, or ten if the lane's clock had stopped, and then clears both tables of that lane, so every path must be configured again. A shorter pulse only drops words.
+Words are dropped from the cycle after ``test_bist_en`` is first sampled high to the cycle after it is first sampled low, and path commands wait for as long. BIST starts on a lane once ``test_bist_en`` has been high for ten cycles, and then clears both tables of that lane, so every path must be configured again. Whether a pulse of nine cycles starts it is free, and a shorter pulse only drops words.
 
 Clocks, gating and test
 -----------------------

@@ -73,11 +73,11 @@ At 1.2, `make signoff_1600 SIGNOFF_ARGS=--release SIGNOFF_JOBS=8` on a clean clo
 | coverage of lines and branches | 90% | 99.6% / 99.4% | 99.6% / 99.4% | 99.6% / 99.4% | 99.6% / 99.4% | 99.6% / 99.4% | sign-off `coverage` |
 | mutants caught, all / control | 85% / 70% | 29 of 30 / 18 of 20, again with the bench of ddc58d8 (record 018); 1.0: 27 of 30 / 19 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 | sign-off `mutants` |
 
-RTL freeze: the RTL is frozen at commit 119993e. Releases 1.1 to 1.3 change it only through `eco/rtl.patch`, and release 1.4 through `eco/rtl.patch` and `eco/eco2_rtl.patch`, which make applies to a copy; PRX-1600 needed no RTL change of its own (record 020). The outline is fixed at 63% starting utilization and 3:2: die 203.904 x 302.400 um (61,662 um2), core 199.584 x 298.080 um (59,492 um2), nine tiles of 66.528 x 99.360 um, 63.6% at the floorplan (record 009). PRX-1600 keeps that outline, 1.0's pins and the M8/M9 grid (sign-off `frozen`), and was 63.8% at its floorplan.
+RTL freeze: the RTL is frozen at commit 119993e. Releases 1.1 to 1.3 change it only through `eco/rtl.patch`, release 1.4 through `eco/rtl.patch` and `eco/eco2_rtl.patch`, and release 1.5 through those and `eco/eco3_rtl.patch`, which make applies to a copy; PRX-1600 needed no RTL change of its own (record 020). The outline is fixed at 63% starting utilization and 3:2: die 203.904 x 302.400 um (61,662 um2), core 199.584 x 298.080 um (59,492 um2), nine tiles of 66.528 x 99.360 um, 63.6% at the floorplan (record 009). PRX-1600 keeps that outline, 1.0's pins and the M8/M9 grid (sign-off `frozen`), and was 63.8% at its floorplan.
 
 Power grid: M8 and M9 carry straps of both rails in turn at 5.4 um, under the 50 um bump array with VDD and VSS as a checkerboard, aligned to the die's south-west corner (specification, section Power grid; record 012).
 
-Hand-off: `make eco1_views` writes the GDS, the LEF abstract, the netlist, the SPEF, the functional SDC and timing models at SS, TT and FF of release 1.1 into `build/prx_eco1/views/` and holds them to its routed database (`make views` does the same for 1.0 in `build/prx/views/`, `make prx_1600_views` for PRX-1600 in `build/prx_1600/views/`, `make prx_b_views` for base B in `build/prx_b/views/` with its spare map, and `make eco2_views` for ECO 2 in `build/prx_eco2/views/`). [doc/integration.rst](doc/integration.rst) also gives the bump map, the clock entry and the power and drop figures with their workloads.
+Hand-off: `make eco1_views` writes the GDS, the LEF abstract, the netlist, the SPEF, the functional SDC and timing models at SS, TT and FF of release 1.1 into `build/prx_eco1/views/` and holds them to its routed database (`make views` does the same for 1.0 in `build/prx/views/`, `make prx_1600_views` for PRX-1600 in `build/prx_1600/views/`, `make prx_b_views` for base B in `build/prx_b/views/` with its spare map, `make eco2_views` for ECO 2 in `build/prx_eco2/views/`, and `make eco3_views` for ECO 3 in `build/prx_eco3/views/`). [doc/integration.rst](doc/integration.rst) also gives the bump map, the clock entry and the power and drop figures with their workloads.
 
 Open, outside the sign-off limits:
 
